@@ -1,0 +1,79 @@
+.. ============================================================================
+.. design_review.rst    Review findings on the architecture and their cover
+.. ============================================================================
+
+========================
+Cuillin-ICAL plan review
+========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. A second reading of the plan added the
+cases C1 to C4, and the specification work added F1 to F4. Each finding below
+gives its failing case, its severity, the fix and the testbench run or
+sign-off check that covers it. The runs are those of the testbench
+(``+test=NAME``).
+
+.. table:: Findings
+
+   ====  ==============================================  ========  ==============================================  ==================================
+   ID    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==================================
+   R1    Channel 40 has echo 1 in column 0 and only      serious   Each word is written back invalid after its     run ``echoes``
+         echo 0 in columns 4 and 8. With a 3-bit                   last read, in the free cycle of its group. No
+         column tag, column 8 accepts column 0's                   tag is stored.
+         echo 1, and a phantom return is subtracted
+         from its neighbors.
+   R2    A target's own word was read 3·(REACH+1)        serious   The target column is read one echo a cycle,     run ``workload`` (output edges are
+         cycles before issue, so latency varied from               and every return is issued exactly 3·(REACH+1)  checked exactly); latency script
+         22 to 26 cycles with echo and bubbles.                    cycles after its own read; the gather never
+                                                                   stalls.
+   R3    A legal column with one echo on every third     serious   A shared 16-entry write buffer drains two       run ``sparse``
+         channel aims 43 back-to-back writes at one                words a cycle into the free banks; the bound
+         bank during a pass; small queues forced                   of 15 is derived in the specification,
+         bubbles and broke the fixed latency.                      section 4.3.
+   R4    The last two columns before the stream stops    serious   A quiet-time flush processes the held columns   run ``quiet``
+         never leave, and a later stream pairs them                with empty neighbors and leaves every slot
+         with unrelated neighbors.                                 invalid.
+   R5    A core reset during a register read lowers      moderate  The core half of the handshake is reset only    run ``core_reset``
+         the acknowledge before the request falls,                 by the configuration reset.
+         so the next request completes with the
+         wrong data.
+   R6    One delay cell on each SRAM input misses hold   moderate  SRAM clocks are tapped ahead of their           sign-off hold at both corners;
+         by 0.16 ns at slow and 0.06 ns at fast.                   registers, or two delay cells go on each        hold-buffer area script
+                                                                   input.
+   R7    The plan allowed 16 loads per net, but the      moderate  Nets carry at most 8 loads, and a flop at most  sign-off electrical check; fanout
+         kit limits every net to a fanout of 8.                    16 through its buffer tree.                     script
+   R8    The rule to turn the table SRAMs used one       moderate  Each strip switches at its own length: 2,266    floorplan check script
+         length for both strips, but the north strip               µm south, 2,446 µm north.
+         needs 2,446 µm unturned.
+   C1    A column that starts during a quiet-time        serious   The flush runs as three virtual columns. A      run ``quiet``
+         flush finds its banks busy, overflows the                 real column that starts during it replaces the
+         write buffer, and the final invalidation can              newest virtual column and writes into the
+         erase it.                                                 group that the running pass leaves free.
+   C2    An azimuth column without returns sends no     serious   Bit 48 of the input beat marks a column with    runs ``pages`` and ``echoes``
+         beat, so the next column takes its sequence               no returns. Its column-start beat takes a
+         number and becomes a false neighbor, and a                sequence number and keeps its frame flag.
+         frame-start flag on it is lost.
+   C3    An asynchronous core reset that clears the      serious   Reset assertion is synchronized too, so every   run ``core_reset`` (tables read
+         table SRAMs' control flops inside the SRAM's              SRAM input changes only right after a clock     back after resets during writes);
+         hold window can change a stored kernel or                 edge; the reset path is timed to the SRAM pins  sign-off hold at the SRAM pins
+         gain word.                                                like any data path.
+   C4    A core reset after the core half has started    moderate  The core half keeps the access pending until    run ``core_reset``
+         a table write loses the write or hangs the                completion and starts it again after the
+         port.                                                     scrub.
+   F1    If a channel could send echo 2 without echo     serious   Echoes are numbered from 0 without gaps, and    runs ``protocol`` and ``sparse``
+         0, every channel could aim one bank and the               the beat checks drop a gap.
+         write-buffer backlog would reach 43.
+   F2    A column that starts before the running pass    serious   The minimum column period is 420 cycles, and    run ``protocol`` (early column);
+         ends, or before the buffer has drained the                an earlier column start is dropped and          columns at the minimum period in
+         previous column, overwrites a slot still in               counted.                                        ``sparse``
+         use.
+   F3    A flush time shorter than a pass starts a       moderate  The effective flush time is at least 420        run ``quiet``
+         virtual column while the pass is running.                 cycles.
+   F4    With the beat checks in place no legal or       minor     The overflow guard and its counter are kept;    not reachable by a test; listed
+         checked stream can fill the write buffer, so              the specification says so.                      as an exclusion with its reason
+         the overflow guard cannot be reached.
+   ====  ==============================================  ========  ==============================================  ==================================

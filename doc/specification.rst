@@ -1,0 +1,462 @@
+.. ============================================================================
+.. specification.rst    Cuillin-ICAL functional specification
+.. ============================================================================
+
+==============================
+Cuillin-ICAL specification
+==============================
+
+1. Function
+===========
+
+Cuillin-ICAL corrects the intensity of every lidar return for optical
+crosstalk from neighboring channels and converts it into a calibrated
+reflectivity. The peak detector delivers each azimuth column as a burst of
+input beats, one return per beat. A column has 128 channels with up to three
+echoes each. The block stores four columns in six single-port frame-store
+banks. When a column has both neighbors complete, it is processed: every
+return is compared with the echoes of its neighbor channels, the intensity of
+the echoes that fall inside a range window is weighted by a per-channel kernel
+and subtracted, and the result is scaled by range squared, a channel gain and a
+pulse-width correction into a positive binary16 reflectivity.
+
+The block is one flat level, ``cuillin_ical``, in IHP SG13G2, with eight
+SRAM macros of the kit. The core clock ``clk`` runs at 137.5 MHz (7.27 ns) at
+the slow corner (1.08 V, 125 C). The configuration clock ``cfg_clk`` runs at
+50 MHz and is asynchronous to ``clk``. It serves a four-phase register port
+that loads the tables and reads status and counters.
+
+Throughput is one return slot per cycle. A column is processed in exactly
+3 × 128 cycles of issue, so a full column of 384 returns leaves in 384
+consecutive cycles (2.8 µs), against a nominal column period of 1,911 cycles
+(13.9 µs).
+
+The main parameter is ``REACH``, the crosstalk reach in channels. The
+implemented value is 2. The frame-store read rate, the throughput and the
+column timing do not depend on it, but the number of lanes (6·REACH − 2) and
+the latency do.
+
+The ports, beat formats and registers are specified in the interface
+document. This document fixes the behavior behind them.
+
+2. Data path
+============
+
+2.1 Stored word
+---------------
+
+Every accepted return is stored as one 48-bit frame-store word. A word with
+the valid bit low is an empty echo slot.
+
+.. table:: Frame-store word
+
+   ======  ===========  ===========================================
+   Bits    Field        Meaning
+   ======  ===========  ===========================================
+   15:0    range        range in 4 mm units, unsigned
+   27:16   intensity    raw intensity, unsigned
+   35:28   width        pulse width, unsigned
+   36      saturated    the receiver saturated on this echo
+   37      valid        the slot holds a return
+   47:38   zero         written as zero
+   ======  ===========  ===========================================
+
+2.2 Neighbors
+-------------
+
+A return of column k, channel c, echo e is the target. Its neighbors are the
+channels listed below. Each neighbor contributes all of its valid echoes. A
+channel outside 0 to 127, or a column that does not exist, is empty.
+
+.. table:: Neighbor lanes at REACH = 2
+
+   ========  =====================  ===============  ======
+   Lane      Column                 Channel          Kernel
+   ========  =====================  ===============  ======
+   0, 1      k                      c − 1, c + 1     K0
+   2, 3      k                      c − 2, c + 2     K1
+   4, 5, 6   k − 1                  c − 1, c, c + 1  K3, K2, K3
+   7, 8, 9   k + 1                  c − 1, c, c + 1  K3, K2, K3
+   ========  =====================  ===============  ======
+
+In general a lane serves each channel offset ±1 to ±REACH in column k
+(kernel K0 at ±1, K1 beyond) and each offset 0 to ±(REACH − 1) in columns
+k − 1 and k + 1 (kernel K2 at 0, K3 beyond). Other echoes of the target's own
+channel are never neighbors.
+
+Columns k − 1 and k + 1 are the columns received just before and just after
+column k. Two columns separated by a flush (section 4.4) or by a core reset
+are never neighbors.
+
+2.3 Crosstalk correction
+------------------------
+
+All quantities are unsigned integers unless stated. For each neighbor echo x
+with range r\ :sub:`x` and the target's range r\ :sub:`t` (both raw, before the
+range offset):
+
+* x is in the crosstalk window when |r\ :sub:`x` − r\ :sub:`t`| ≤ XTALK_WINDOW,
+* x blooms when it is saturated and |r\ :sub:`x` − r\ :sub:`t`| ≤ BLOOM_WINDOW.
+
+Lane j forms the sum S\ :sub:`j` of the intensities of its echoes in the
+crosstalk window (at most 3 × 4095, 14 bits). The correction and the
+corrected intensity are
+
+.. code-block:: text
+
+   C  = floor( sum_j ( S_j × K_j ) / 4096 )       K_j is Q0.12, 12 bits
+   Ic = max( 0, I_t − C )                          12 bits
+
+The products and their sum are exact (at most 30 bits). The only truncation
+is the final division by 4096.
+
+The class of the output beat is taken in this order of priority.
+
+.. table:: Class
+
+   =====  ==================================================
+   Code   Condition
+   =====  ==================================================
+   3      the target itself is saturated
+   2      some neighbor echo blooms
+   1      C > 0
+   0      otherwise
+   =====  ==================================================
+
+2.4 Recalibration
+-----------------
+
+The channel's signed range offset is added to the target's range, and the
+result is clamped to 0 to 65,535. This corrected range r\ :sub:`c` is the
+range of the output beat. G is the channel gain (Q4.12, 16 bits) and P the
+pulse-width correction (Q1.11, 12 bits) from the entry width div 8 of the
+pulse-width table. The steps below are exact integer operations with the
+truncations shown.
+
+.. code-block:: text
+
+   R2 = rc × rc                                    32 bits
+   GP = floor( G × P / 2^11 )                      17 bits, Q5.12
+   F  = floor( R2 × GP / 2^12 )                    37 bits
+   Q  = Ic × F                                     49 bits
+
+The reflectivity is Q × 2^−E, where E is OUT_EXPONENT (0 to 63), rounded once
+into binary16 as follows.
+
+1. If Q = 0 the result is +0 (0x0000).
+2. Let p be the position of the leading one of Q. The significand m is the
+   eleven bits of Q from bit p down. When p < 10 the missing bits are zeros
+   and the value is exact.
+3. The discarded bits are rounded to nearest, ties to even. If the rounded
+   significand reaches 2048, it becomes 1024 and p grows by one.
+4. The biased exponent is b = p − E + 15, taken after rounding.
+5. If b ≥ 31 the result saturates to 0x7BFF (65,504). If b ≤ 0 the result
+   flushes to +0. Otherwise the result is b × 1024 + (m − 1024).
+
+The sign is always zero. No infinity, NaN or subnormal is produced.
+
+2.5 Tables and pages
+--------------------
+
+The kernel table holds four Q0.12 kernels for each target channel, and the
+gain table holds the gain and the range offset. Both are SRAMs with two pages
+of 128 entries. The pulse-width table holds two pages of 32 entries in
+flip-flops. One page is active. A swap is requested through the PAGE
+register and takes effect at the start of processing of the next column that
+carries the frame-start flag, including a column that has no returns. All
+returns of one column use the page that was active when its processing
+started, for all three tables.
+
+The host may write either page at any time. A write to the inactive page is
+never seen by the column being processed. A write to the active page during
+processing is seen by the returns processed after the write completes; for a
+return processed while the write is in progress, the old or the new value may
+be used, and which one is not specified.
+
+3. Input
+========
+
+3.1 Beat rules
+--------------
+
+Within a column, beats arrive in ascending channel order. The echoes of one
+channel arrive together and are numbered from 0 without gaps, so a channel
+with two returns sends echo 0 and then echo 1. A channel may be absent. The
+first beat of every azimuth column carries the column-start flag, and the
+first column of a frame also carries the frame-start flag. An azimuth column
+without any return must still send one beat with column start and the
+no-return flag, so that every azimuth column is seen. The beat checks below
+are made in the order given, and a beat that fails one is dropped and counted.
+
+.. table:: Beat checks
+
+   ==================================================  ================
+   Condition                                           Counter
+   ==================================================  ================
+   core in reset or in the two release cycles          none
+   scrub in progress (section 5.2)                     DROP_RESET
+   echo field is 3                                     DROP_PROTOCOL
+   no-return flag without column start                 DROP_PROTOCOL
+   column start with echo not 0 (and no no-return)     DROP_PROTOCOL
+   column start earlier than the minimum period        EARLY_COLUMNS
+   no column open, and no column start                 DROP_PROTOCOL
+   order broken (below)                                DROP_PROTOCOL
+   write buffer full                                   DROP_OVERFLOW
+   ==================================================  ================
+
+A beat without column start keeps the order when either it has the channel of
+the previous stored beat of its column and the next echo number, or it has a
+higher channel and echo 0. A no-return column-start beat opens the column and
+stores nothing, so the next beat of that column (if any) must have echo 0.
+
+An early column-start beat is dropped and closes the open column, so every
+beat up to the next accepted column start is dropped as well. The open column
+stays closed after a flush starts, and beats without column start are then
+dropped until a new column starts.
+
+3.2 Column sequence and processing trigger
+------------------------------------------
+
+Every accepted column start, and every virtual column of a flush
+(section 4.4), takes the next column sequence number. The column with
+sequence number k + 2 triggers the processing of column k. A column start
+accepted at clock edge n (the edge at which ``in_valid`` is sampled high)
+starts the processing pass at edge n + 3, which is the edge of the pass's
+first frame-store read.
+
+3.3 Minimum column period
+-------------------------
+
+A pass lasts 3 × (128 + REACH + 1) cycles (393 at REACH 2). The next column
+writes into the bank group that the pass reads as its target group, so the
+pass must end, and the write buffer must drain the previous column's
+remainder, before the column after that starts. The minimum column period is
+therefore
+
+.. code-block:: text
+
+   Pmin = 3 (trigger) + 393 (pass) + 16 (write-buffer drain) + margin = 420 cycles
+
+A real column start sampled less than Pmin cycles after the previous accepted
+real column start is early (section 3.1). A column start while no column is
+held (after reset and scrub, or after a completed flush) is never early.
+
+4. Frame store
+==============
+
+4.1 Interleave
+--------------
+
+The six banks hold four column slots of 128 channels by three echoes. A
+column's slot is its sequence number mod 4. The three echoes of a channel sit
+in the three banks of one group at one address.
+
+.. table:: Interleave
+
+   =================  ==============================================
+   Item               Rule
+   =================  ==============================================
+   column slot        sequence number mod 4
+   bank group         slot mod 2 (group 0 south, banks 0 to 2;
+                      group 1 north, banks 3 to 5)
+   bank in group      (echo + channel) mod 3
+   address            128 × (slot div 2) + channel
+   =================  ==============================================
+
+4.2 Read schedule
+-----------------
+
+A pass over target column k runs steps s = −(REACH + 1) to 127 of three
+cycles each (e = 0, 1, 2). Columns k − 1 and k + 1 share one group, and
+column k has the other, which the incoming column k + 2 also uses.
+
+.. table:: Accesses in step s, cycle e
+
+   ======  ==================================  =================================
+   Cycle   Group of column k                   Group of columns k − 1 and k + 1
+   ======  ==================================  =================================
+   e = 0   read echo 0 of channel s+REACH+1    read channel s+REACH of k − 1
+   e = 1   read echo 1 of channel s+REACH+1    read channel s+REACH of k + 1
+   e = 2   read echo 2 of channel s+REACH+1    write channel s+REACH of k − 1
+                                               as invalid (all three banks)
+   ======  ==================================  =================================
+
+A read or write of a channel outside 0 to 127 is not made. In column k's
+group one bank is read in each cycle, and each bank is read once in three
+cycles, so the other two banks are free for the write buffer. In the other
+group every bank is busy in every cycle of the pass.
+
+The return (c, e) is issued into the lanes exactly 3 × (REACH + 1) cycles
+after the read of its own word, and the gather never stalls. The read of
+(c, e) is made at edge S + 3c + e, where S is the pass's first edge.
+
+4.3 Write buffer
+----------------
+
+Accepted words enter a write buffer of 16 entries shared by the six banks.
+A beat taken at edge X enters the buffer at edge X + 1, and its word can be
+written at edge X + 2 at the earliest. Each cycle the buffer writes up to two
+words into distinct banks that the pass leaves free, the oldest first among
+the words whose bank is free. Outside a pass every bank is free.
+
+The bound follows from the beat rules. The echoes of one channel go to three
+different banks, so each channel adds at most one word to any one bank, and a
+run of beats aimed at one bank can hold one beat of every third channel at
+most: 43 beats. During a pass that bank accepts a word in two cycles of every
+three, so 43 beats in 43 cycles leave at most 43 − 28 = 15 words waiting for
+it. Words aimed at the other banks drain as they arrive. The sixteenth entry
+covers the beat that enters in the same cycle. A full buffer can therefore
+only come from a stream that breaks the beat rules, and the beat is then
+dropped and counted in DROP_OVERFLOW. The buffer's peak occupancy since reset
+is readable in WBUF_PEAK.
+
+4.4 Invalidation and flush
+--------------------------
+
+Column k − 1 is read for the last time during the pass of column k, so its
+words are written back as invalid in the third cycle of each step. A slot
+holds only words of its own column when it is reused four columns later.
+
+A column is processed only when the column two later starts, so the last two
+columns of a stream would wait forever. When the input stays quiet (no
+``in_valid``) for FLUSH_TIME cycles while columns are held, the open column
+is closed and a flush runs as three virtual columns. A virtual column has no
+returns and takes a sequence number like a real one.
+
+.. table:: Flush with held columns n − 1 and n
+
+   ==========  =====================  ==========================================
+   Virtual     Made at                Pass that it triggers
+   ==========  =====================  ==========================================
+   V1 = n + 1  the timeout edge t     column n − 1 (invalidates n − 2)
+   V2 = n + 2  t + 393                column n, with k + 1 empty
+   V3 = n + 3  t + 786                column n + 1, empty (invalidates n)
+   ==========  =====================  ==========================================
+
+The timeout edge is the edge at which the quiet count reaches the effective
+flush time, max(FLUSH_TIME, 420), counted from the edge of the last beat. The
+flush ends at t + 1179, and every slot is then invalid.
+
+A real column that starts during a flush takes the place of the newest
+virtual column, which has stored nothing, and the flush stops. Its writes go
+to the group that the running pass leaves free, exactly as for a column k + 2
+in normal operation. A real column that replaces V1 is never a neighbor of
+column n: the pass of n treats its k + 1 as empty, and the pass of the new
+column treats its k − 1 as empty. A real column that replaces V2 or V3 has a
+virtual column as its k − 1, which is empty. A column that starts after the
+flush has ended starts afresh, with an empty k − 1.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+The two clocks are asynchronous. All registers, counters and tables are in
+the ``clk`` domain. The register port's handshake crosses once each way
+through two-stage synchronizers. Clock gates (sg13g2_slgcp_1) sit near the
+root: one for the gather, lanes, reduction and recalibration, enabled from the
+processing trigger until the last return of the pass leaves, one for the write
+buffer and input tracker, one for the table logic, and register-level gates
+below them.
+
+5.2 Core reset
+--------------
+
+``rst_n`` is asynchronous. Both its assertion and its release pass through a
+two-stage synchronizer, so every core register and every SRAM input changes
+only right after a clock edge. A table SRAM access in progress therefore
+completes cleanly, and a core reset never corrupts the kernel or gain table.
+``clk`` must run while ``rst_n`` is low, for at least four cycles.
+
+If ``rst_n`` is first sampled low at edge a, the core is in reset from just
+after edge a + 1. If it is first sampled high again at edge r, the core leaves
+reset after edge r + 1, and the scrub writes every address of the six banks
+as invalid at edges r + 2 to r + 257. Beats are accepted again from edge
+r + 258.
+
+A core reset alone clears the pipeline, the write buffer, the column
+tracker, the page state (page 0 active, no swap pending) and the counters,
+and starts the scrub. Every held column is lost, and an output beat after
+edge a is not sent. The kernel and gain SRAMs keep their contents. The
+configuration registers and the pulse-width table are reset only by the
+configuration reset. The register port stays in its handshake. An access
+that arrives while the core is in reset or scrubbing waits, unacknowledged,
+until the scrub ends. An access that the core had started when the reset came
+is started again after the scrub, and acknowledged only once it has
+completed.
+
+5.3 Configuration reset
+-----------------------
+
+``cfg_rst_n`` is asynchronous. It is synchronized into the ``cfg_clk``
+domain for the port side of the handshake, and into the ``clk`` domain for
+the core side and the configuration registers, in both cases with assertion
+and release synchronized. A configuration reset alone clears the handshake,
+returns the configuration registers and the pulse-width table to their reset
+values, and leaves the core processing. ``reg_ack`` is low during it. An
+access in progress is abandoned; a table write that the core had started may
+still complete.
+
+5.4 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz
+and ``scan_en`` and ``test_mode`` are held at 1. ``test_mode`` selects the
+reset ports directly in place of the synchronized resets, so that scan
+controls every reset pin. The scan chains are added after synthesis: eight
+chains of balanced length, a lockup latch wherever a chain changes clock
+domain, and no chain ending on a synchronizer's first stage.
+
+6. Timing of the outputs
+========================
+
+The latency of a return is counted from the clock edge at which the
+frame-store SRAM samples the read of its own word to the edge at which the
+output register takes its beat. It is one value for every return:
+
+.. code-block:: text
+
+   latency = 3 × (REACH + 1) + 10 = 19 cycles at REACH 2
+
+.. table:: Stages from the read of the return's own word
+
+   ==============================================  ======
+   Stage                                           Cycles
+   ==============================================  ======
+   SRAM access and capture                         1
+   wait in the window until issue                  8
+   range compare against both windows              1
+   in-window sum and kernel select                 1
+   lane multiply                                   2
+   lane reduction and subtraction                  2
+   scale multiply (Ic × F)                         2
+   leading-one detection and normalization         1
+   rounding, flush, saturation and packing         1
+   ==============================================  ======
+
+The range offset, R2, GP and F are formed beside the crosstalk stages. With
+the trigger of section 3.2 at edge n, the output beat of return (c, e) is
+taken by the output register at edge n + 3 + 3c + e + 19 and is seen on
+``out_valid`` and ``out_data`` until the next edge. Each valid return gives
+exactly one output beat, and an empty echo slot gives none. The column-start
+flag goes on the column's first output beat, with the frame-start flag when
+the column carried it. A column without valid returns sends no beat.
+
+7. Sizes and margins
+====================
+
+.. table:: Derived sizes
+
+   ===============================  ==========  ====================================
+   Item                             Value       Derivation
+   ===============================  ==========  ====================================
+   lanes                            10          6 × REACH − 2
+   pass length                      393         3 × (128 + REACH + 1) cycles
+   minimum column period            420         section 3.3
+   column period headroom           4.5         1,911 / 420
+   write buffer                     16          section 4.3
+   latency                          19          section 6, at most 20
+   read-to-issue distance           9           3 × (REACH + 1)
+   macro area                       545,438     7 × 596.48 × 118.78 + 416.64 × 118.78 µm²
+   ===============================  ==========  ====================================
