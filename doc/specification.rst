@@ -294,10 +294,12 @@ after the read of its own word, and the gather never stalls. The read of
 ----------------
 
 Accepted words enter a write buffer of 16 entries shared by the six banks.
-A beat taken at edge X enters the buffer at edge X + 1, and its word can be
-written at edge X + 2 at the earliest. Each cycle the buffer writes up to two
-words into distinct banks that the pass leaves free, the oldest first among
-the words whose bank is free. Outside a pass every bank is free.
+A beat taken at edge X enters the buffer at edge X + 1. At each edge from
+X + 2 on, the buffer picks up to two words for distinct banks that the pass
+leaves free at the next edge, the oldest first among the words whose bank is
+then free, and the banks write them at that next edge. A word is therefore
+written at edge X + 3 at the earliest, and leaves the buffer's count when it
+is picked. Outside a pass every bank is free.
 
 The bound follows from the beat rules. The echoes of one channel go to three
 different banks, so each channel adds at most one word to any one bank, and a
@@ -305,7 +307,8 @@ run of beats aimed at one bank can hold one beat of every third channel at
 most: 43 beats. During a pass that bank accepts a word in two cycles of every
 three, so 43 beats in 43 cycles leave at most 43 − 28 = 15 words waiting for
 it. Words aimed at the other banks drain as they arrive. The sixteenth entry
-covers the beat that enters in the same cycle. A full buffer can therefore
+covers the beat that enters in the same cycle. With full columns the buffer
+holds at most two words. A full buffer can therefore
 only come from a stream that breaks the beat rules, and the beat is then
 dropped and counted in DROP_OVERFLOW. The buffer's peak occupancy since reset
 is readable in WBUF_PEAK.

@@ -486,9 +486,9 @@ class Model:
             self._run_flush(edge, beat is not None)
             busy = self._run_passes(edge)
             if self.buffer:
-                self._drain(busy)
+                self._drain(edge)
             if self.pending_store is not None:
-                self._enter()
+                self._enter(edge)
             if beat is not None:
                 self._check_beat(edge, beat)
             self._send(edge)
@@ -608,33 +608,48 @@ class Model:
     # Write buffer
     # -------------------------------------------------------------------------
 
-    def _enter(self):
+    def _enter(self, edge):
         # a checked beat enters the buffer one edge after it was sampled
         column, channel, echo, word = self.pending_store
         self.pending_store = None
         if len(self.buffer) >= WBUF_DEPTH:
             self._count(DROP_OVERFLOW)
             return
-        self.buffer.append(3 * (column.sequence % 2) + (channel + echo) % 3)
+        self.buffer.append((3 * (column.sequence % 2) + (channel + echo) % 3, edge))
         column.words[channel].append(word)
         column.last = (channel, echo)
         self._count(BEATS_STORED)
         if len(self.buffer) > self.wbuf_peak:
             self.wbuf_peak = len(self.buffer)
 
-    def _drain(self, busy):
-        # oldest entry first among those whose bank is free
-        used = busy
+    def _drain(self, edge):
+        # The buffer picks at this edge the words that the banks take at the
+        # next one, oldest first among those whose bank is then free. A word
+        # that entered at X + 1 is picked at X + 2 and written at X + 3.
+        used = self._busy_at(edge + 1)
         drained = 0
         kept = []
-        for bank in self.buffer:
+        for bank, entered in self.buffer:
             bit = 1 << bank
-            if drained < WBUF_DRAINS and not used & bit:
+            if entered < edge and drained < WBUF_DRAINS and not used & bit:
                 used |= bit
                 drained += 1
             else:
-                kept.append(bank)
+                kept.append((bank, entered))
         self.buffer = kept
+
+    def _busy_at(self, edge):
+        busy = 0
+        for item in self.passes:
+            offset = edge - item.start
+            if offset < 0 or offset >= self.pass_cycles:
+                continue
+            step, echo = divmod(offset, 3)
+            if step < CHANNELS:
+                busy |= 1 << (3 * item.group + (step + echo) % 3)
+            if 1 <= step <= CHANNELS:
+                busy |= 7 << (3 * (1 - item.group))
+        return busy
 
     # -------------------------------------------------------------------------
     # Passes

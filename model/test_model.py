@@ -513,7 +513,8 @@ def test_write_buffer_peak():
     assert worst == 16
     _, values, _ = run(tables() + full_column(300) + full_column(720) + full_column(1140)
                        + [read(1700, REG_WBUF_PEAK)])
-    assert values == [1]
+    # a full column waits at most one cycle for a bank that the pass reads
+    assert values == [2]
 
 
 def test_unwritten_entry_raises():
