@@ -116,7 +116,7 @@ and are cleared by a write of any value.
    ===========  ================  ======  ================  ==============================================
    Address      Name              Access  Reset             Content
    ===========  ================  ======  ================  ==============================================
-   0x000        ID                RO      0x1CA1_0002       [3:0] REACH
+   0x000        ID                RO      0x1CA1_0001       [3:0] REACH
    0x001        PAGE              RW      0                 write [0] = 1 requests a swap; read [0] swap
                                                             pending, [1] active page
    0x002        XTALK_WINDOW      RW      0x0010            [15:0] crosstalk range window

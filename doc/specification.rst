@@ -32,7 +32,9 @@ consecutive cycles (2.8 µs), against a nominal column period of 1,911 cycles
 (13.9 µs).
 
 The main parameter is ``REACH``, the crosstalk reach in channels. The
-implemented value is 2. The frame-store read rate, the throughput and the
+implemented value is 1, chosen at the first synthesis as the reach whose
+placed size comes nearest the planned 32,000 cells (REACH 2 synthesized to
+about 51,500 cells before buffering, REACH 1 to about 36,000). The frame-store read rate, the throughput and the
 column timing do not depend on it, but the number of lanes (6·REACH − 2) and
 the latency do.
 
@@ -68,21 +70,21 @@ A return of column k, channel c, echo e is the target. Its neighbors are the
 channels listed below. Each neighbor contributes all of its valid echoes. A
 channel outside 0 to 127, or a column that does not exist, is empty.
 
-.. table:: Neighbor lanes at REACH = 2
+.. table:: Neighbor lanes at REACH = 1
 
    ========  =====================  ===============  ======
    Lane      Column                 Channel          Kernel
    ========  =====================  ===============  ======
    0, 1      k                      c − 1, c + 1     K0
-   2, 3      k                      c − 2, c + 2     K1
-   4, 5, 6   k − 1                  c − 1, c, c + 1  K3, K2, K3
-   7, 8, 9   k + 1                  c − 1, c, c + 1  K3, K2, K3
+   2         k − 1                  c                K2
+   3         k + 1                  c                K2
    ========  =====================  ===============  ======
 
 In general a lane serves each channel offset ±1 to ±REACH in column k
 (kernel K0 at ±1, K1 beyond) and each offset 0 to ±(REACH − 1) in columns
 k − 1 and k + 1 (kernel K2 at 0, K3 beyond). Other echoes of the target's own
-channel are never neighbors.
+channel are never neighbors. At REACH 1 the kernels K1 and K3 are stored and
+read back but take no part in the correction.
 
 Columns k − 1 and k + 1 are the columns received just before and just after
 column k. Two columns separated by a flush (section 4.4) or by a core reset
@@ -227,7 +229,7 @@ first frame-store read.
 3.3 Minimum column period
 -------------------------
 
-A pass lasts 3 × (128 + REACH + 1) cycles (393 at REACH 2). The next column
+A pass lasts 3 × (128 + REACH + 1) cycles (390 at REACH 1). The next column
 writes into the bank group that the pass reads as its target group, so the
 pass must end, and the write buffer must drain the previous column's
 remainder, before the column after that starts. The minimum column period is
@@ -235,7 +237,10 @@ therefore
 
 .. code-block:: text
 
-   Pmin = 3 (trigger) + 393 (pass) + 16 (write-buffer drain) + margin = 420 cycles
+   Pmin = 3 (trigger) + 393 (pass at REACH 2) + 16 (write-buffer drain) + 8 (margin) = 420 cycles
+
+The value is fixed at 420 for every REACH up to 2, so that the input's timing
+rules do not change with the reach.
 
 A real column start sampled less than Pmin cycles after the previous accepted
 real column start is early (section 3.1). A column start while no column is
@@ -332,13 +337,14 @@ returns and takes a sequence number like a real one.
    Virtual     Made at                Pass that it triggers
    ==========  =====================  ==========================================
    V1 = n + 1  the timeout edge t     column n − 1 (invalidates n − 2)
-   V2 = n + 2  t + 393                column n, with k + 1 empty
-   V3 = n + 3  t + 786                column n + 1, empty (invalidates n)
+   V2 = n + 2  t + 390                column n, with k + 1 empty
+   V3 = n + 3  t + 780                column n + 1, empty (invalidates n)
    ==========  =====================  ==========================================
 
 The timeout edge is the edge at which the quiet count reaches the effective
 flush time, max(FLUSH_TIME, 420), counted from the edge of the last beat. The
-flush ends at t + 1179, and every slot is then invalid.
+flush ends at t + 1170, and every slot is then invalid. The virtual columns
+are spaced by the pass length, so these edges follow REACH.
 
 A real column that starts during a flush takes the place of the newest
 virtual column, which has stored nothing, and the flush stops. Its writes go
@@ -420,15 +426,15 @@ output register takes its beat. It is one value for every return:
 
 .. code-block:: text
 
-   latency = 3 × (REACH + 1) + 10 = 19 cycles at REACH 2
+   latency = 3 × (REACH + 1) + 10 = 16 cycles at REACH 1
 
-.. table:: Stages from the read of the return's own word
+.. table:: Stages from the read of the return's own word, at REACH 1
 
    ==============================================  ======
    Stage                                           Cycles
    ==============================================  ======
    SRAM access and capture                         1
-   wait in the window until issue                  8
+   wait in the window until issue                  5
    range compare against both windows              1
    in-window sum and kernel select                 1
    lane multiply                                   2
@@ -438,9 +444,11 @@ output register takes its beat. It is one value for every return:
    rounding, flush, saturation and packing         1
    ==============================================  ======
 
-The range offset, R2, GP and F are formed beside the crosstalk stages. With
+The range offset, R2, GP and F are formed beside the crosstalk stages. At
+REACH 2 the same stages give 19 cycles. At REACH 3 they would give 22, so that
+reach needs two fewer stages after issue to stay within 20. With
 the trigger of section 3.2 at edge n, the output beat of return (c, e) is
-taken by the output register at edge n + 3 + 3c + e + 19 and is seen on
+taken by the output register at edge n + 3 + 3c + e + 16 and is seen on
 ``out_valid`` and ``out_data`` until the next edge. Each valid return gives
 exactly one output beat, and an empty echo slot gives none. The column-start
 flag goes on the column's first output beat, with the frame-start flag when
@@ -454,12 +462,12 @@ the column carried it. A column without valid returns sends no beat.
    ===============================  ==========  ====================================
    Item                             Value       Derivation
    ===============================  ==========  ====================================
-   lanes                            10          6 × REACH − 2
-   pass length                      393         3 × (128 + REACH + 1) cycles
+   lanes                            4           6 × REACH − 2
+   pass length                      390         3 × (128 + REACH + 1) cycles
    minimum column period            420         section 3.3
    column period headroom           4.5         1,911 / 420
    write buffer                     16          section 4.3
-   latency                          19          section 6, at most 20
-   read-to-issue distance           9           3 × (REACH + 1)
+   latency                          16          section 6, at most 20
+   read-to-issue distance           6           3 × (REACH + 1)
    macro area                       545,438     7 × 596.48 × 118.78 + 416.64 × 118.78 µm²
    ===============================  ==========  ====================================

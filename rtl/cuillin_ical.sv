@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cuillin_ical #(
-  parameter int REACH = 2
+  parameter int REACH = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

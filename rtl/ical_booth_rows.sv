@@ -4,31 +4,34 @@
 
 // The multiplier is recoded and registered here, at the edge that loads the
 // parent's multiplicand, so the product follows one cycle later. Each digit
-// register has CONTROL_COPIES copies, one for each slice of the row, to keep
-// every register within 16 loads. A product can be split over two stages,
-// the second taking the first stage's pair through sum_in and carry_in.
+// register has CONTROL_COPIES copies, one for each slice of the row, and the
+// parent may pass MULTIPLICAND_COPIES register copies of the multiplicand,
+// one for each group of rows, to keep every register within 16 loads. A
+// product can be split over two stages, the second taking the first stage's
+// pair through sum_in and carry_in.
 
 module ical_booth_rows #(
-  parameter int MULTIPLICAND_WIDTH = 16,
-  parameter int MULTIPLIER_WIDTH   = 12,
-  parameter int FIRST_DIGIT        = 0,
-  parameter int LAST_DIGIT         = MULTIPLIER_WIDTH / 2,
-  parameter bit ACCUMULATE         = 1'b0,
-  parameter bit SIGN_CONSTANT      = 1'b1,
-  parameter int CONTROL_COPIES     = 1,
-  parameter int WIDTH              = MULTIPLICAND_WIDTH + MULTIPLIER_WIDTH
+  parameter int MULTIPLICAND_WIDTH  = 16,
+  parameter int MULTIPLIER_WIDTH    = 12,
+  parameter int FIRST_DIGIT         = 0,
+  parameter int LAST_DIGIT          = MULTIPLIER_WIDTH / 2,
+  parameter bit ACCUMULATE          = 1'b0,
+  parameter bit SIGN_CONSTANT       = 1'b1,
+  parameter int CONTROL_COPIES      = 1,
+  parameter int MULTIPLICAND_COPIES = 1,
+  parameter int WIDTH               = MULTIPLICAND_WIDTH + MULTIPLIER_WIDTH
 ) (
-  input  logic                          clk,
+  input  logic                                            clk,
   // Digits outside FIRST_DIGIT to LAST_DIGIT leave multiplier bits unread,
   // and a stage without ACCUMULATE leaves sum_in and carry_in open.
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [MULTIPLIER_WIDTH-1:0]   multiplier,
-  input  logic [WIDTH-1:0]              sum_in,
-  input  logic [WIDTH-1:0]              carry_in,
+  input  logic [MULTIPLIER_WIDTH-1:0]                     multiplier,
+  input  logic [WIDTH-1:0]                                sum_in,
+  input  logic [WIDTH-1:0]                                carry_in,
   // verilator lint_on UNUSEDSIGNAL
-  input  logic [MULTIPLICAND_WIDTH-1:0] multiplicand,
-  output logic [WIDTH-1:0]              sum,
-  output logic [WIDTH-1:0]              carry
+  input  logic [MULTIPLICAND_COPIES*MULTIPLICAND_WIDTH-1:0] multiplicand,
+  output logic [WIDTH-1:0]                                sum,
+  output logic [WIDTH-1:0]                                carry
 );
 
   localparam int MAGNITUDE_WIDTH = MULTIPLICAND_WIDTH + 1;
@@ -73,10 +76,13 @@ module ical_booth_rows #(
   // verilator lint_off UNUSEDSIGNAL
   logic [EXTENDED_WIDTH-1:0]     multiplier_extended;
   // verilator lint_on UNUSEDSIGNAL
-  logic [MULTIPLICAND_WIDTH+1:0] multiplicand_extended;
+  logic [MULTIPLICAND_WIDTH+1:0] multiplicand_extended [MULTIPLICAND_COPIES];
 
-  assign multiplier_extended   = EXTENDED_WIDTH'({multiplier, 1'b0});
-  assign multiplicand_extended = {1'b0, multiplicand, 1'b0};
+  assign multiplier_extended = EXTENDED_WIDTH'({multiplier, 1'b0});
+
+  for (genvar copy = 0; copy < MULTIPLICAND_COPIES; copy++) begin : g_multiplicand
+    assign multiplicand_extended[copy] = {1'b0, multiplicand[copy*MULTIPLICAND_WIDTH +: MULTIPLICAND_WIDTH], 1'b0};
+  end
 
   // --------------------------------------------------------------------------
   // Digit rows
@@ -87,6 +93,7 @@ module ical_booth_rows #(
 
   for (genvar digit = FIRST_DIGIT; digit <= LAST_DIGIT; digit++) begin : g_digit
     localparam int INDEX = digit - FIRST_DIGIT;
+    localparam int GROUP = INDEX * MULTIPLICAND_COPIES / DIGITS;
 
     // The top digit is 0 or 1 for an even multiplier width and 0 to 2 for
     // an odd one, so it needs fewer registers.
@@ -147,8 +154,8 @@ module ical_booth_rows #(
     for (genvar bit_index = 0; bit_index < MAGNITUDE_WIDTH; bit_index++) begin : g_bit
       localparam int COPY = bit_index * CONTROL_COPIES / MAGNITUDE_WIDTH;
 
-      assign signed_bits[bit_index] = ((select_one[COPY] & multiplicand_extended[bit_index+1])
-                                    |  (select_two[COPY] & multiplicand_extended[bit_index]))
+      assign signed_bits[bit_index] = ((select_one[COPY] & multiplicand_extended[GROUP][bit_index+1])
+                                    |  (select_two[COPY] & multiplicand_extended[GROUP][bit_index]))
                                     ^ select_negate[COPY];
     end
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ical_gather #(
-  parameter  int REACH = 2,
+  parameter  int REACH = 1,
   localparam int LANES = 6 * REACH - 2
 ) (
   input  logic                   clk,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ical_lane #(
-  parameter int REACH = 2,
+  parameter int REACH = 1,
   parameter int LANE  = 0
 ) (
   input  logic         clk,
@@ -77,7 +77,13 @@ module ical_lane #(
   always_ff @(posedge clk) begin
     intensity_s1 <= masked_intensity;
     bloom        <= |echo_blooms;
-    kernel_s1    <= kernel_q[KERNEL*12 +: 12];
+  end
+
+  // Lanes of one class load the same kernel, and keep holds one register in
+  // each lane so that a merged register does not feed every lane's recoder.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    kernel_s1 <= kernel_q[KERNEL*12 +: 12];
   end
 
   // --------------------------------------------------------------------------

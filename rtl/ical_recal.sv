@@ -41,8 +41,8 @@ module ical_recal (
   // Beat fields and valid pipeline
   // --------------------------------------------------------------------------
 
-  logic [10:0] tag   [1:9];
-  logic        valid [1:9];
+  logic [9:1][10:0] tag;
+  logic [9:1]       valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -82,31 +82,39 @@ module ical_recal (
   // Stage 2: corrected range, partial products of G x P
   // --------------------------------------------------------------------------
 
-  logic [17:0]     offset_range;
-  logic [15:0]     corrected_range;
-  logic [15:0]     range_corrected [2:9];
-  logic [27:0]     gain_sum;
-  logic [27:0]     gain_carry;
+  logic [17:0]      offset_range;
+  logic [15:0]      corrected_range;
+  logic [9:2][15:0] range_corrected;
+  logic [15:7]      square_high_multiplier_s2;
+  logic [27:0]      gain_sum;
+  logic [27:0]      gain_carry;
   // verilator lint_off UNUSEDSIGNAL
-  logic [11:0]     gain_low;
+  logic [11:0]      gain_low;
   // verilator lint_on UNUSEDSIGNAL
-  logic [27:11]    gain_sum_s2;
-  logic [27:11]    gain_carry_s2;
-  logic            gain_low_carry_s2;
+  logic [27:11]     gain_sum_s2;
+  logic [27:11]     gain_carry_s2;
+  logic             gain_low_carry_s2;
 
   assign offset_range    = {2'b00, target_range_s1} + {{2{range_offset_s1[15]}}, range_offset_s1};
   assign corrected_range = offset_range[17] ? 16'h0000
                          : offset_range[16] ? 16'hFFFF
                          : offset_range[15:0];
 
-  // Bit 0 of R2 equals bit 0 of the corrected range, and keep on both
-  // registers stops synthesis from merging them into one with extra loads.
+  // The digit registers of R2 and bit 0 of R2 load the same bits as this
+  // line, and keep stops synthesis from merging them into one register.
   (* keep *)
   always_ff @(posedge clk) begin
     range_corrected[2] <= corrected_range;
     for (int stage = 3; stage <= 9; stage++) begin
       range_corrected[stage] <= range_corrected[stage-1];
     end
+  end
+
+  // The high digits of R2 are recoded from a register of their own, because
+  // the corrected range register already feeds the low digits' rows.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    square_high_multiplier_s2 <= corrected_range[15:7];
   end
 
   ical_booth_rows #(
@@ -139,15 +147,15 @@ module ical_recal (
   // Each half of a split product reads its multiplicand from its own stage
   // register. Digits 0 to 3 settle bits 7:0 of R2, which are added here.
   // verilator lint_off UNUSEDSIGNAL
-  logic [17:0]     scale_sum;
+  logic [17:0] scale_sum;
   // verilator lint_on UNUSEDSIGNAL
-  logic [16:0]     scale_s3;
-  logic [31:0]     square_sum;
-  logic [31:0]     square_carry;
-  logic [8:0]      square_low;
-  logic [31:8]     square_sum_s3;
-  logic [31:8]     square_carry_s3;
-  logic [8:0]      square_low_s3;
+  logic [16:0] scale_s3;
+  logic [31:0] square_sum;
+  logic [31:0] square_carry;
+  logic [8:0]  square_low;
+  logic [31:8] square_sum_s3;
+  logic [31:8] square_carry_s3;
+  logic [8:0]  square_low_s3;
 
   assign scale_sum = {gain_sum_s2, 1'b1} + {gain_carry_s2, gain_low_carry_s2};
 
@@ -185,8 +193,8 @@ module ical_recal (
   logic [31:0]      square_carry_final;
   logic [24:0]      square_high;
   // verilator lint_on UNUSEDSIGNAL
-  logic [31:0]      range_square_s4;
-  logic [16:11]     scale_high_s4;
+  logic [1:0][31:0] range_square_s4;
+  logic [16:13]     scale_high_s4;
 
   ical_booth_rows #(
     .MULTIPLICAND_WIDTH (16),
@@ -198,7 +206,7 @@ module ical_recal (
     .CONTROL_COPIES     (3)
   ) u_square_high (
     .clk          (clk),
-    .multiplier   (range_corrected[2]),
+    .multiplier   ({square_high_multiplier_s2, 7'd0}),
     .sum_in       ({square_sum_s3, 8'd0}),
     .carry_in     ({square_carry_s3, 8'd0}),
     .multiplicand (range_corrected[3]),
@@ -208,37 +216,42 @@ module ical_recal (
 
   assign square_high = {square_sum_final[31:8], 1'b1} + {square_carry_final[31:8], square_low_s3[8]};
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    range_square_s4 <= {square_high[24:1], square_low_s3[7:0]};
+  // R2 is held in two copies, one for each group of F's low rows.
+  for (genvar copy = 0; copy < 2; copy++) begin : g_square_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      range_square_s4[copy] <= {square_high[24:1], square_low_s3[7:0]};
+    end
   end
 
   always_ff @(posedge clk) begin
-    scale_high_s4 <= scale_s3[16:11];
+    scale_high_s4 <= scale_s3[16:13];
   end
 
   // --------------------------------------------------------------------------
   // Stage 5: low digits of F
   // --------------------------------------------------------------------------
 
-  // Digits 0 to 5 settle bits 11:0 of the product, which F drops, so only
-  // their carry is kept and the last stage adds bits 48:12.
+  // Digits 0 to 6 settle bits 13:0 of the product. F drops bits 11:0, so
+  // bits 13:12 and the carry out of bit 13 are kept, and the last stage
+  // adds bits 48:14.
   logic [48:0]  factor_sum;
   logic [48:0]  factor_carry;
   // verilator lint_off UNUSEDSIGNAL
-  logic [12:0]  factor_low;
+  logic [14:0]  factor_low;
   // verilator lint_on UNUSEDSIGNAL
-  logic [48:12] factor_sum_s5;
-  logic [48:12] factor_carry_s5;
-  logic         factor_low_carry_s5;
+  logic [48:14] factor_sum_s5;
+  logic [48:14] factor_carry_s5;
+  logic [14:12] factor_low_s5;
   logic [31:0]  range_square_s5;
 
   ical_booth_rows #(
-    .MULTIPLICAND_WIDTH (32),
-    .MULTIPLIER_WIDTH   (17),
-    .FIRST_DIGIT        (0),
-    .LAST_DIGIT         (5),
-    .CONTROL_COPIES     (4)
+    .MULTIPLICAND_WIDTH  (32),
+    .MULTIPLIER_WIDTH    (17),
+    .FIRST_DIGIT         (0),
+    .LAST_DIGIT          (6),
+    .CONTROL_COPIES      (4),
+    .MULTIPLICAND_COPIES (2)
   ) u_factor_low (
     .clk          (clk),
     .multiplier   (scale_s3),
@@ -249,50 +262,50 @@ module ical_recal (
     .carry        (factor_carry)
   );
 
-  assign factor_low = {1'b0, factor_sum[11:0]} + {1'b0, factor_carry[11:0]};
+  assign factor_low = {1'b0, factor_sum[13:0]} + {1'b0, factor_carry[13:0]};
 
   always_ff @(posedge clk) begin
-    factor_sum_s5       <= factor_sum[48:12];
-    factor_carry_s5     <= factor_carry[48:12];
-    factor_low_carry_s5 <= factor_low[12];
-    range_square_s5     <= range_square_s4;
+    factor_sum_s5   <= factor_sum[48:14];
+    factor_carry_s5 <= factor_carry[48:14];
+    factor_low_s5   <= factor_low[14:12];
+    range_square_s5 <= range_square_s4[1];
   end
 
   // --------------------------------------------------------------------------
-  // Stage 6: high digits of F, recoded Ic
+  // Stage 6: high digits of F
   // --------------------------------------------------------------------------
 
   // verilator lint_off UNUSEDSIGNAL
   logic [48:0]      factor_sum_final;
   logic [48:0]      factor_carry_final;
-  logic [37:0]      factor_high;
+  logic [35:0]      factor_high;
   // verilator lint_on UNUSEDSIGNAL
   logic [36:0]      factor_s6;
-  logic [1:0]       return_class_pipe [6:9];
+  logic [9:6][1:0]  return_class_pipe;
 
   ical_booth_rows #(
     .MULTIPLICAND_WIDTH (32),
     .MULTIPLIER_WIDTH   (17),
-    .FIRST_DIGIT        (6),
+    .FIRST_DIGIT        (7),
     .LAST_DIGIT         (8),
     .ACCUMULATE         (1'b1),
     .SIGN_CONSTANT      (1'b0),
     .CONTROL_COPIES     (4)
   ) u_factor_high (
     .clk          (clk),
-    .multiplier   ({scale_high_s4, 11'd0}),
-    .sum_in       ({factor_sum_s5, 12'd0}),
-    .carry_in     ({factor_carry_s5, 12'd0}),
+    .multiplier   ({scale_high_s4, 13'd0}),
+    .sum_in       ({factor_sum_s5, 14'd0}),
+    .carry_in     ({factor_carry_s5, 14'd0}),
     .multiplicand (range_square_s5),
     .sum          (factor_sum_final),
     .carry        (factor_carry_final)
   );
 
-  // The low bit pair adds the carry out of bit 11.
-  assign factor_high = {factor_sum_final[48:12], 1'b1} + {factor_carry_final[48:12], factor_low_carry_s5};
+  // The low bit pair adds the carry out of bit 13.
+  assign factor_high = {factor_sum_final[48:14], 1'b1} + {factor_carry_final[48:14], factor_low_s5[14]};
 
   always_ff @(posedge clk) begin
-    factor_s6            <= factor_high[37:1];
+    factor_s6            <= {factor_high[35:1], factor_low_s5[13:12]};
     return_class_pipe[6] <= return_class;
   end
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ical_reduce #(
-  parameter  int REACH = 2,
+  parameter  int REACH = 1,
   localparam int LANES = 6 * REACH - 2
 ) (
   input  logic                clk,
@@ -45,9 +45,9 @@ module ical_reduce #(
   // Target delay line
   // --------------------------------------------------------------------------
 
-  logic [11:0] target_intensity [1:5];
-  logic        target_saturated [1:5];
-  logic        bloom_any        [2:5];
+  logic [5:1][11:0] target_intensity;
+  logic [5:1]       target_saturated;
+  logic [5:2]       bloom_any;
 
   always_ff @(posedge clk) begin
     target_intensity[1] <= iss_word[27:16];

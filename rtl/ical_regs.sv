@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ical_regs #(
-  parameter int REACH = 2
+  parameter int REACH = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -25,9 +25,9 @@ from ical_model import (  # noqa: E402
 # Timing
 # =============================================================================
 
-REACH        = 2
-PASS         = model.pass_cycles(REACH)
-LATENCY      = model.latency(REACH)
+REACH        = 1
+PASS         = 3 * (128 + REACH + 1)
+LATENCY      = 3 * (REACH + 1) + 10
 MIN_PERIOD   = model.MIN_PERIOD
 FLUSH_PASSES = 3 * PASS
 PASS_TAIL    = 3 + PASS + LATENCY
@@ -236,6 +236,18 @@ class Case:
         model.write_exp(folder / f"{self.name}.exp", outputs)
         return outputs, values
 
+    def changes(self, outputs, edit, values=None):
+        """Output edges, and the keys of the given read values, that differ when every event passes
+        through edit (None drops it)."""
+        events = [changed for changed in map(edit, self.events) if changed is not None]
+        others, results = model.Model(reach=REACH).run(sorted(events, key=lambda event: event[1]))
+        before, after = dict(outputs), dict(others)
+        changed = {edge for edge in before.keys() | after.keys() if before.get(edge) != after.get(edge)}
+        if values:
+            reads = {(result.edge, result.address): result.value for result in results}
+            changed |= {key for key, value in values.items() if reads.get(key) != value}
+        return changed
+
 
 # =============================================================================
 # Tables and scenes
@@ -378,6 +390,42 @@ def crowded_counts(rng, bank, threshold, chance):
     return counts
 
 
+# Shapes of columns that end as a pass ends: residue and depth of a backlog
+# of echo 0 beats, period of the channels in it that add echo 1, the closing
+# channels with their echo counts, and the edge of the last beat after the
+# column start. The words of the closing channels wait in varied entries
+# while the older ones sit in two other banks.
+TAIL_SHAPES = (
+    (2,  2, 0, ((125, 3),), 384),            (2,  7, 0, ((125, 3),), 384),
+    (2,  7, 7, ((125, 3),), 384),            (2,  8, 7, ((122, 3), (125, 3)), 384),
+    (2,  9, 0, ((125, 3),), 384),            (2,  9, 3, ((125, 3),), 384),
+    (2, 11, 0, ((125, 3),), 384),            (2, 16, 0, ((125, 3),), 384),
+    (2, 18, 0, ((125, 3),), 384),            (2, 20, 0, ((125, 3),), 384),
+    (2, 25, 0, ((125, 3),), 384),            (2, 27, 0, ((125, 3),), 384),
+    (2, 29, 0, ((125, 3),), 384),            (2, 34, 0, ((125, 3),), 384),
+    (2, 36, 0, ((125, 3),), 384),            (2, 38, 0, ((125, 3),), 384),
+    (1, 20, 0, ((118, 2), (119, 2), (122, 2), (125, 3)), 388),
+    (1, 16, 0, ((116, 2), (119, 2), (122, 3), (125, 2)), 390),
+    (1, 25, 0, ((120, 3), (121, 1), (123, 1), (125, 2)), 385),
+    (1, 30, 0, ((122, 3), (124, 3), (125, 1), (126, 3)), 387),
+    (1, 23, 0, ((120, 3), (123, 3), (124, 3), (125, 3)), 386),
+    (2, 27, 0, ((125, 3), (126, 2)), 386),
+    (1, 27, 3, ((123, 1), (124, 3), (125, 1)), 384),
+    (1, 24, 3, ((122, 2), (125, 3)), 386),
+    (1, 29, 0, ((121, 1), (123, 3), (124, 2), (125, 3)), 385),
+)
+
+
+def tail_counts(residue, depth, period, closing):
+    counts = {0: 1}
+    lowest = min(channel for channel, _ in closing)
+    backlog = [channel for channel in range(1, lowest) if channel % 3 == residue][-depth:] if depth else []
+    for index, channel in enumerate(backlog):
+        counts[channel] = 2 if period and index % period == period - 1 else 1
+    counts.update(closing)
+    return counts
+
+
 def case_sparse(folder):
     case = Case("sparse", 1202)
     rng = case.random
@@ -429,6 +477,23 @@ def case_sparse(folder):
         threshold, chance = ((0, 0.1), (30, 0.15), (60, 0.2), (85, 0.3), (105, 0.4), (116, 0.5))[number % 6]
         counts = crowded_counts(rng, bank, threshold, chance)
         last = case.column(start, terrain.column(30 + number, counts), frame=number % 10 == 0)
+        start += MIN_PERIOD
+
+    # Columns whose last beats meet the end of the running pass's reads,
+    # when the three banks of the group come free together with words of
+    # all three waiting. The second round of shapes starts on the other
+    # group, after a full column if the count is even.
+    shapes = list(TAIL_SHAPES) + [None] * (1 - len(TAIL_SHAPES) % 2) + list(TAIL_SHAPES)
+    for number, shape in enumerate(shapes):
+        if shape is None:
+            last = case.column(start, terrain.column(130 + number, full_counts()))
+        else:
+            *layout, finish = shape
+            returns = terrain.column(130 + number, tail_counts(*layout))
+            count = beat_count(returns)
+            gaps = [0, finish - (count - 1)] + [0] * (count - 2)
+            last = case.column(start, returns, gaps=gaps)
+            assert last == start + finish
         start += MIN_PERIOD
 
     edge = flush_end(last, flush_time) + MARGIN
@@ -813,7 +878,9 @@ def case_pages(folder):
             kernels[0][channel] = tuple(rng.randrange(0x400) for _ in range(4))
             gains[0][channel] = (rng.randint(2000, 7000), rng.randint(-100, 100))
             writes += table_writes(0, kernels[0], gains[0], channels=[channel])
-        writes.append((pulse_address(0, rng.randrange(32)), rng.randint(1000, 3000)))
+        index = rng.randrange(32)
+        pulses[0][index] = rng.randint(1000, 3000)
+        writes.append((pulse_address(0, index), pulses[0][index]))
         case.write_all(trigger(number) + MARGIN, writes)
 
     # Two requests while one is pending give one swap, at column 6
@@ -832,7 +899,9 @@ def case_pages(folder):
     channel = 110
     kernels[1][channel] = (0xFFF, 0x800, 0xFFF, 0x800)
     gains[1][channel] = (0xFFFF, 0)
+    first = len(case.events)
     case.write_all(trigger(13) + 20, table_writes(1, kernels[1], gains[1], channels=[channel]))
+    written = case.events[first:]
 
     # A request while frame start 15 arrives, before its pass
     case.write(starts[15] + 100, REG_PAGE, 1)
@@ -841,10 +910,68 @@ def case_pages(folder):
     edge = flush_end(starts[-1] + 383, 0x1000) + MARGIN
     edge, _ = case.counters(edge)
     page_read(edge, 0)
+
+    # Swap requests that meet the start of a pass, at offsets around it.
+    # Every column starts a frame and both pages hold the same entries for
+    # the one channel in use, so each request gives exactly one swap by the
+    # next pass and no result depends on which pass takes it.
+    lone, entry = 5, 3
+    copies = table_writes(1, kernels[0], gains[0], channels=[lone])
+    copies.append((pulse_address(1, entry), pulses[0][entry]))
+    edge = case.write_all(edge + MARGIN, copies)
+    start = edge + SETTLE
+    offsets = range(-28, 4)
+    for number in range(2 * len(offsets) + 2):
+        returns = {lone: [Echo(2000 + 7 * number, 1500 + number, 8 * entry + number % 8, 0)]}
+        case.column(start + MIN_PERIOD * number, returns, frame=True)
+    requests = []
+    active = 0
+    for trial, offset in enumerate(offsets):
+        begin = start + MIN_PERIOD * (2 * trial + 2) + 3
+        case.write(begin + offset, REG_PAGE, 1)
+        requests.append(case.events[-1])
+        active ^= 1
+        page_read(begin + MIN_PERIOD + 207, 2 * active)
+    last = start + MIN_PERIOD * (2 * len(offsets) + 1)
+
+    edge = flush_end(last, 0x1000) + MARGIN
+    page_read(edge, 2 * active)
     case.end(edge + 300)
-    _, values = case.save(folder)
+    outputs, values = case.save(folder)
     for at, expect in checks:
         assert values[(at, REG_PAGE)] == expect, (at, values[(at, REG_PAGE)], expect)
+
+    # Moving those requests to the other side of the pass start changes
+    # nothing
+    pages = {key: value for key, value in values.items() if key[1] == REG_PAGE}
+    for shift in (-12, 12):
+        moved = case.changes(outputs, lambda event: (event[0], event[1] + shift) + event[2:]
+                             if event in requests else event, pages)
+        assert not moved, sorted(moved)
+
+    # Without that write only channel 110 of columns 13 and 14 would change,
+    # and column 13 has changes of its own
+    beats = dict(outputs)
+    first_beat = trigger(13) + 3 + LATENCY
+    changed = case.changes(outputs, lambda event: None if event in written else event)
+    assert any(edge < first_beat + PASS for edge in changed), sorted(changed)
+    for edge in changed:
+        assert first_beat <= edge < trigger(14) + 3 + LATENCY + PASS, edge
+        assert unpack_output(beats[edge])["channel"] == channel, edge
+
+    # Kernels that no lane uses are written throughout; clearing them
+    # changes nothing
+    def clear_unused(event):
+        if event[0] != "W" or not REG_KERNEL <= event[2] < REG_KERNEL + 0x200:
+            return event
+        data = event[3]
+        for kind in UNUSED:
+            if kind // 2 == event[2] % 2:
+                data &= ~(0xFFF << 12 * (kind % 2))
+        return event[:3] + (data,)
+
+    if UNUSED:
+        assert not case.changes(outputs, clear_unused)
 
 
 # =============================================================================
@@ -974,14 +1101,66 @@ def scale_column(rng, exponent):
     return experiments
 
 
+# Lanes as (column offset, channel offset, kernel index), from the general
+# rule of the neighbor table, and the positions one step past the reach,
+# which never count
+LANES = tuple([(0, side * distance, 0 if distance == 1 else 1)
+               for distance in range(1, REACH + 1) for side in (-1, 1)]
+              + [(column, offset, 2 if offset == 0 else 3)
+                 for column in (-1, 1) for offset in range(1 - REACH, REACH)])
+LANE_KERNEL = {(column, offset): kernel for column, offset, kernel in LANES}
+BEYOND      = ((0, -REACH - 1), (0, REACH + 1), (-1, -REACH), (-1, REACH), (1, -REACH), (1, REACH))
+UNUSED      = tuple(sorted({0, 1, 2, 3} - set(LANE_KERNEL.values())))
+SAME        = tuple(offset for column, offset, _ in LANES if column == 0)
+SIDE        = tuple(range(1 - REACH, REACH))
+SPACING     = 2 * REACH + 3
+LANE_SUM    = 3 * 4095
+
+Target = namedtuple("Target", "recipe echo correction kind")
+
+
+class Cluster:
+    """Columns k - 1, k and k + 1, with the correction and class that each target of column k must get."""
+
+    def __init__(self):
+        self.columns = ({}, {}, {})
+        self.kernels = {}
+        self.targets = {}
+
+    def put(self, column, channel, *echoes):
+        if not 0 <= channel < 128:
+            return False
+        slot = self.columns[column + 1].setdefault(channel, [])
+        slot.extend(echoes)
+        assert len(slot) <= 3, (column, channel)
+        return True
+
+    def target(self, recipe, centre, own, kernel, counted, blooms):
+        """counted: (column, offset, intensity) in the crosstalk window; blooms: positions of blooming echoes."""
+        self.put(0, centre, own)
+        self.kernels[centre] = tuple(kernel)
+        total = sum(intensity * kernel[LANE_KERNEL[column, offset]]
+                    for column, offset, intensity in counted if (column, offset) in LANE_KERNEL)
+        correction = total // 4096
+        if own.saturated:
+            kind = 3
+        elif any(position in LANE_KERNEL for position in blooms):
+            kind = 2
+        else:
+            kind = int(correction > 0)
+        self.targets[centre] = Target(recipe, own, correction, kind)
+
+    def layout(self):
+        return [{channel: column[channel] for channel in sorted(column)} for column in self.columns]
+
+
 def crosstalk_columns(rng, xtalk, bloom):
-    """Columns k - 1, k and k + 1 with clusters around targets of column k, and the targets' kernels."""
-    before, target, after = {}, {}, {}
-    kernels = {}
+    """Clusters of neighbor echoes around targets of column k, one recipe each."""
+    cluster = Cluster()
     recipes = ("zero", "single_truncation", "below_one", "bloom_only", "bloom_and_correction",
                "saturated_target", "window_edges", "own_channel", "adjacent", "multi_echo",
-               "full", "kernel_zero", "far_adjacent", "plain")
-    centres = [0, 127] + list(range(5, 121, 5)) + [121]
+               "full", "kernel_zero", "beyond_reach", "plain")
+    centres = list(range(0, 128 - SPACING, SPACING)) + [127]
     wide = xtalk >= 0xFFFF
 
     for index, centre in enumerate(centres):
@@ -989,85 +1168,77 @@ def crosstalk_columns(rng, xtalk, bloom):
         base = 1000 + 400 * index
         kernel = [rng.randrange(1, 0x800) for _ in range(4)]
         inside = rng.randint(0, 300) if wide else rng.randint(0, xtalk)
-
-        def put(column, channel, *echoes):
-            if 0 <= channel < 128:
-                column.setdefault(channel, []).extend(echoes)
+        counted = []
+        blooms = []
 
         def echo(delta, intensity, saturated=0):
             return Echo(max(0, base + delta), intensity, rng.randrange(256), saturated)
 
+        def near(column, offset, delta, intensity, saturated=0, window=True, blooming=False):
+            if cluster.put(column, centre + offset, echo(delta, intensity, saturated)):
+                if window:
+                    counted.append((column, offset, intensity))
+                if blooming:
+                    blooms.append((column, offset))
+
         own = echo(0, rng.randint(1500, 4000))
         if recipe == "zero":
             kernel = [0xFFF] * 4
-            put(target, centre, echo(0, 300))
-            for offset in (-2, -1, 1, 2):
-                put(target, centre + offset, echo(inside, 4095))
+            own = echo(0, 300)
+            for offset in SAME:
+                near(0, offset, inside, 4095)
         elif recipe == "single_truncation":
             kernel = [1, 0, 0, 0]
-            put(target, centre, own)
-            put(target, centre - 1, echo(inside, 4095))
-            put(target, centre + 1, echo(-inside, 4095))
+            near(0, -1, inside, 4095)
+            near(0, 1, -inside, 4095)
         elif recipe == "below_one":
             kernel = [1, 0, 0, 0]
-            put(target, centre, own)
-            put(target, centre - 1, echo(inside, 4095))
+            near(0, -1, inside, 4095)
         elif recipe == "bloom_only":
-            put(target, centre, own)
-            put(target, centre + 2, echo(50 if wide else bloom, 4095, 1))
+            delta = 50 if wide else bloom
+            near(0, REACH, delta, 4095, 1, window=delta <= xtalk, blooming=True)
         elif recipe == "bloom_and_correction":
-            put(target, centre, own)
-            put(target, centre + 1, echo(inside, 2000))
-            put(after, centre, echo(-(40 if wide else bloom), 4095, 1))
+            delta = 40 if wide else bloom
+            near(0, 1, inside, 2000)
+            near(1, 0, -delta, 4095, 1, window=delta <= xtalk, blooming=True)
         elif recipe == "saturated_target":
-            put(target, centre, Echo(base, 4095, 7, 1))
-            put(target, centre - 1, echo(inside, 3000, 1))
+            own = Echo(base, 4095, 7, 1)
+            near(0, -1, inside, 3000, 1, blooming=inside <= bloom)
         elif recipe == "window_edges":
-            put(target, centre, own)
-            put(target, centre - 1, echo(9 if wide else xtalk, 1000))
-            put(target, centre + 1, echo(3 if wide else -(xtalk + 1), 1000))
-            put(before, centre, echo(7 if wide else bloom + 1, 4095, 1))
+            near(0, -1, 9 if wide else xtalk, 1000)
+            near(0, 1, 3 if wide else -(xtalk + 1), 1000, window=wide)
+            delta = 7 if wide else bloom + 1
+            near(-1, 0, delta, 4095, 1, window=delta <= xtalk, blooming=wide)
         elif recipe == "own_channel":
-            put(target, centre, own, Echo(base, 4095, 3, 1))
+            cluster.put(0, centre, own, Echo(base, 4095, 3, 1))
         elif recipe == "adjacent":
-            put(target, centre, own)
-            put(before, centre - 1, echo(inside, 1000))
-            put(before, centre, echo(-inside, 1500))
-            put(after, centre + 1, echo(inside, 2500))
+            for offset in SIDE:
+                near(-1, offset, -inside, 1500 - 100 * offset)
+                near(1, offset, inside, 2500 + 100 * offset)
         elif recipe == "multi_echo":
-            put(target, centre, own)
-            put(target, centre + 2, echo(-inside, 1200), echo(inside, 800), echo(5000, 4000))
+            near(0, REACH, -inside, 1200)
+            near(0, REACH, inside, 800)
+            near(0, REACH, 5000, 4000, window=wide)
         elif recipe == "full":
             kernel = [0xFFF] * 4
-            put(target, centre, own)
-            for offset in (-2, -1, 1, 2):
-                put(target, centre + offset, echo(0, 4095), echo(0, 4095), echo(0, 4095))
-            for column in (before, after):
-                for offset in (-1, 0, 1):
-                    put(column, centre + offset, echo(0, 4095), echo(0, 4095), echo(0, 4095))
+            for column, offset, _ in LANES:
+                for _ in range(3):
+                    near(column, offset, 0, 4095)
         elif recipe == "kernel_zero":
             kernel = [0, 0, 0, 0]
-            put(target, centre, own)
-            put(target, centre - 2, echo(inside, 4095))
-            put(after, centre, echo(inside, 4095))
-        elif recipe == "far_adjacent":
-            put(target, centre, own)
-            put(before, centre - 2, echo(0, 4095, 1))
-            put(after, centre + 2, echo(0, 4095, 1))
+            near(0, -REACH, inside, 4095)
+            near(1, 0, inside, 4095)
+        elif recipe == "beyond_reach":
+            kernel = [0xFFF] * 4
+            for column, offset in BEYOND:
+                near(column, offset, 0, 4095, 1, blooming=True)
+
+        if recipe == "own_channel":
+            cluster.kernels[centre] = tuple(kernel)
+            cluster.targets[centre] = Target(recipe, own, 0, 0)
         else:
-            put(target, centre, own)
-        kernels[centre] = tuple(kernel)
-
-    columns = []
-    for column in (before, target, after):
-        columns.append({channel: column[channel][:3] for channel in sorted(column)})
-    return columns, kernels
-
-
-# Lanes at REACH 2: column offset, channel offset and kernel class
-LANES = ((0, -1, 0), (0, 1, 0), (0, -2, 1), (0, 2, 1), (-1, -1, 3), (-1, 0, 2), (-1, 1, 3),
-         (1, -1, 3), (1, 0, 2), (1, 1, 3))
-LANE_SUM = 3 * 4095
+            cluster.target(recipe, centre, own, kernel, counted, blooms)
+    return cluster
 
 
 def lane_edge_kernel(bit):
@@ -1076,50 +1247,73 @@ def lane_edge_kernel(bit):
 
 
 def lane_recipes():
-    """Lane sums, the four kernels and the expected correction C of each target."""
+    """Echo sums by position with their saturated flag, and the four kernels."""
     recipes = []
-    for lane, (_, _, kind) in enumerate(LANES):
-        for bit in (None, 23, 24, 25):
-            kernel = [0] * 4
-            kernel[kind] = 0xFFF if bit is None else lane_edge_kernel(bit)
-            recipes.append(({lane: LANE_SUM}, tuple(kernel)))
 
-    # Lane sums that take the total of all products just past 2^26, 2^27 and
-    # 2^28 with every kernel at its maximum, then every lane full
-    for bit in (26, 27, 28):
+    # Every lane full at the largest kernel, and at kernels that take its
+    # product just below and just past 2^23, 2^24 and 2^25
+    for column, offset, kind in LANES:
+        for value in [0xFFF] + [lane_edge_kernel(bit) + step for bit in (23, 24, 25) for step in (-1, 0)]:
+            kernel = [0] * 4
+            kernel[kind] = value
+            recipes.append(({(column, offset): (LANE_SUM, 0)}, tuple(kernel)))
+
+    # Lane sums that take the total of all products just past each power of
+    # two from 2^26 up with every kernel at its maximum, then every lane full
+    top = len(LANES) * LANE_SUM * 0xFFF
+    for bit in range(26, top.bit_length()):
         total = -(-(1 << bit) // 0xFFF)
         sums = {}
-        for lane in range(len(LANES)):
-            sums[lane] = min(LANE_SUM, total)
-            total -= sums[lane]
+        for column, offset, _ in LANES:
+            sums[column, offset] = (min(LANE_SUM, total), 0)
+            total -= sums[column, offset][0]
             if not total:
                 break
         recipes.append((sums, (0xFFF,) * 4))
-    recipes.append(({lane: LANE_SUM for lane in range(len(LANES))}, (0xFFF,) * 4))
-    return [(sums, kernel, sum(total * kernel[LANES[lane][2]] for lane, total in sums.items()) // 4096)
-            for sums, kernel in recipes]
+    recipes.append(({(column, offset): (LANE_SUM, 0) for column, offset, _ in LANES}, (0xFFF,) * 4))
+
+    # Saturated echoes one step past the reach with every kernel at its
+    # maximum; then, where some kernels have no lane, every lane full with
+    # small kernels and the unused ones at their maximum
+    beyond = {position: (LANE_SUM, 1) for position in BEYOND}
+    recipes.append((beyond, (0xFFF,) * 4))
+    if UNUSED:
+        kernel = [100, 61, 37, 23]
+        for kind in UNUSED:
+            kernel[kind] = 0xFFF
+        sums = dict(beyond)
+        sums.update({(column, offset): (LANE_SUM, 0) for column, offset, _ in LANES})
+        recipes.append((sums, tuple(kernel)))
+    return recipes
 
 
 def lane_columns(rng, recipes):
-    """Columns k - 1, k and k + 1 with one target of full intensity per recipe, five channels apart."""
-    columns = ({}, {}, {})
-    kernels = {}
-    targets = {}
-    for index, (sums, kernel, correction) in enumerate(recipes):
-        centre = 2 + 5 * index
+    """Columns k - 1, k and k + 1 with one target of full intensity per recipe."""
+    cluster = Cluster()
+    for index, (sums, kernel) in enumerate(recipes):
+        centre = REACH + 1 + SPACING * index
+        assert centre + REACH + 1 < 128
         base = 1500 + 300 * index
-        columns[1][centre] = [Echo(base, 4095, rng.randrange(8), 0)]
-        for lane, total in sums.items():
-            column, offset, _ = LANES[lane]
+        counted = []
+        blooms = []
+        for (column, offset), (total, saturated) in sums.items():
             intensities = []
             while total:
                 intensities.append(min(4095, total))
                 total -= intensities[-1]
-            echoes = [Echo(base + rng.randint(-40, 40), value, rng.randrange(256), 0) for value in intensities]
-            columns[column + 1][centre + offset] = echoes
-        kernels[centre] = kernel
-        targets[centre] = correction
-    return [{channel: column[channel] for channel in sorted(column)} for column in columns], kernels, targets
+            delta = 0 if saturated else rng.randint(-40, 40)
+            cluster.put(column, centre + offset,
+                        *[Echo(base + delta, value, rng.randrange(256), saturated) for value in intensities])
+            counted += [(column, offset, value) for value in intensities]
+            if saturated:
+                blooms.append((column, offset))
+        cluster.target("lane", centre, Echo(base, 4095, rng.randrange(8), 0), kernel, counted, blooms)
+    return cluster
+
+
+def lane_groups(recipes):
+    size = (128 - 2 * (REACH + 1)) // SPACING + 1
+    return [recipes[first:first + size] for first in range(0, len(recipes), size)]
 
 
 def case_arith(folder):
@@ -1138,8 +1332,8 @@ def case_arith(folder):
 
     # Scale columns, each between two empty columns, so that with zero
     # kernels no return has a neighbor; then crosstalk clusters at four
-    # pairs of windows. Each entry: kind, register writes for its pass,
-    # its returns.
+    # pairs of windows, and the lanes one by one. Each entry: kind,
+    # register writes for its pass, its returns.
     plan = [("empty", [], {})]
     for exponent in (32, 0, 20, 47, 62, 63):
         experiments = scale_column(rng, exponent)
@@ -1147,34 +1341,28 @@ def case_arith(folder):
         writes += [(gain_address(0, channel), gain_word(*value)) for channel, value in sorted(experiments.gains.items())]
         plan.append(("scale", writes, experiments))
         plan.append(("empty", [], {}))
-    for xtalk, bloom in ((40, 20), (20, 60), (0, 0), (0xFFFF, 0xFFFF)):
-        columns, kernels = crosstalk_columns(rng, xtalk, bloom)
-        writes = [(REG_XTALK_WINDOW, xtalk), (REG_BLOOM_WINDOW, bloom), (REG_OUT_EXPONENT, 24)]
-        writes += table_writes(0, kernels, channels=sorted(kernels))
-        plan.append(("neighbor", [], columns[0]))
-        plan.append(("cluster", writes, columns[1]))
-        plan.append(("neighbor", [], columns[2]))
-        plan.append(("empty", [], {}))
 
-    # Every lane at its maximum, and at kernels that take its product just
-    # past 2^23, 2^24 and 2^25, alone for each target so that a lost high
-    # product bit leaves a correction below the target's intensity
-    recipes = lane_recipes()
-    lane_targets = {}
-    for first in range(0, len(recipes), 25):
-        columns, kernels, targets = lane_columns(rng, recipes[first:first + 25])
-        writes = [(REG_XTALK_WINDOW, 64), (REG_BLOOM_WINDOW, 0), (REG_OUT_EXPONENT, 24)]
-        writes += table_writes(0, kernels, [(4096, 0)] * 128, channels=sorted(kernels))
+    # Cluster targets use a unit gain and offset, so that their results
+    # follow from the correction alone. Cluster writes also change the
+    # windows for the two neighbor passes.
+    clusters = {}
+    groups = [(crosstalk_columns(rng, xtalk, bloom), xtalk, bloom)
+              for xtalk, bloom in ((40, 20), (20, 60), (0, 0), (0xFFFF, 0xFFFF))]
+    groups += [(lane_columns(rng, recipes), 64, 0) for recipes in lane_groups(lane_recipes())]
+    for cluster, xtalk, bloom in groups:
+        columns = cluster.layout()
+        unit = {centre: (4096, 0) for centre in cluster.kernels}
+        writes = [(REG_XTALK_WINDOW, xtalk), (REG_BLOOM_WINDOW, bloom), (REG_OUT_EXPONENT, 24)]
+        writes += table_writes(0, cluster.kernels, unit, channels=sorted(cluster.kernels))
         plan.append(("neighbor", [], columns[0]))
-        lane_targets[len(plan)] = targets
+        clusters[len(plan)] = cluster
         plan.append(("cluster", writes, columns[1]))
         plan.append(("neighbor", [], columns[2]))
         plan.append(("empty", [], {}))
     plan += [("empty", [], {}), ("empty", [], {})]
 
     # Column n + 2 starts the pass of column n, so column n's writes go in
-    # before that start and after the pass that the previous start began.
-    # Cluster writes also change the windows for the two neighbor passes.
+    # before that start and after the pass that the previous start began
     starts = []
     previous = edge + SETTLE - 800
     for number, (kind, _, content) in enumerate(plan):
@@ -1216,13 +1404,29 @@ def case_arith(folder):
                 checked += 1
     assert checked > 600, checked
 
-    # Every target has full intensity, so only the corrections just past
-    # 2^11 leave part of it
-    for number, targets in lane_targets.items():
-        for channel, correction in targets.items():
+    # Every cluster target gets the correction and class of its recipe
+    recipes = set()
+    for number, cluster in clusters.items():
+        for channel, target in cluster.targets.items():
+            own = target.echo
+            corrected = max(0, own.intensity - target.correction)
+            expected = spec_reflectivity(corrected, own.range, 4096, pulses[own.width >> 3], 24)
             fields = produced[(number, channel, 0)]
-            assert fields["class"] == 1
-            assert (fields["reflectivity"] == 0) == (correction >= 4095), (number, channel, correction)
+            assert fields["class"] == target.kind, (number, channel, target, fields)
+            assert fields["reflectivity"] == expected, (number, channel, target, fields, hex(expected))
+            recipes.add((target.recipe, target.kind))
+
+    # Each recipe shows its effect at least once
+    for recipe, kind in (("zero", 1), ("single_truncation", 1), ("below_one", 0), ("bloom_only", 2),
+                         ("bloom_and_correction", 2), ("saturated_target", 3), ("window_edges", 1),
+                         ("window_edges", 2), ("own_channel", 0), ("adjacent", 1), ("multi_echo", 1),
+                         ("full", 1), ("kernel_zero", 0), ("beyond_reach", 0), ("lane", 1), ("lane", 0)):
+        assert (recipe, kind) in recipes, (recipe, kind)
+    lanes_at_max = [target for cluster in clusters.values() for target in cluster.targets.values()
+                    if target.recipe == "lane" and target.correction >= 4095]
+    lanes_partial = [target for cluster in clusters.values() for target in cluster.targets.values()
+                     if target.recipe == "lane" and 0 < target.correction < 4095]
+    assert lanes_at_max and len(lanes_partial) >= 3 * len(LANES), (len(lanes_at_max), len(lanes_partial))
 
 
 # =============================================================================
