@@ -1,0 +1,142 @@
+# ==============================================================================
+# Makefile    Cuillin-ICAL implementation flow
+# ==============================================================================
+
+# A run repeats exactly for a given thread count
+DESIGN        ?= cuillin_ical
+THREADS       ?= 8
+BUILD         ?= build/flow
+VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+
+export DESIGN THREADS BUILD VERILOG_FILES
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+LOGS     := $(BUILD)/logs
+
+FLOW_COMMON := flow/setup.tcl flow/open.tcl
+SDC_FILES   := constraints/func.sdc constraints/shift.sdc
+
+.PHONY: synth scan floorplan place check-floorplan check-floorplan-case clean-flow
+.PHONY: cts global-route route final gds
+.PHONY: check test test-model test-cases test-function early
+.DELETE_ON_ERROR:
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+synth: $(BUILD)/1_synth.v
+scan: $(BUILD)/2_scan.odb
+floorplan: $(BUILD)/3_floorplan.odb
+place: $(BUILD)/4_gate.ok
+
+$(BUILD)/1_synth.v: flow/synth.tcl flow/setup.tcl $(VERILOG_FILES)
+	@mkdir -p $(LOGS)
+	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+
+$(BUILD)/2_scan.odb: flow/scan.tcl $(FLOW_COMMON) $(BUILD)/1_synth.v
+	$(OPENROAD) -log $(LOGS)/2_scan.log flow/scan.tcl
+
+$(BUILD)/3_floorplan.odb: flow/floorplan.tcl flow/pdn.tcl flow/pin_access.tcl $(FLOW_COMMON) $(BUILD)/2_scan.odb
+	$(OPENROAD) -log $(LOGS)/3_floorplan.log flow/floorplan.tcl
+	$(OPENROAD) -log $(LOGS)/3_pin_access.log flow/pin_access.tcl
+
+$(BUILD)/4_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/ties.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/3_floorplan.odb
+	$(OPENROAD) -log $(LOGS)/4_place.log flow/place.tcl
+
+# The gate holds the placed design to its constraints in both modes
+$(BUILD)/4_gate.ok: flow/gate.tcl flow/gate_layout.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/4_place.odb
+	rm -f $@
+	MODE=func $(OPENROAD) -log $(LOGS)/4_gate_func.log flow/gate.tcl
+	MODE=shift $(OPENROAD) -log $(LOGS)/4_gate_shift.log flow/gate.tcl
+	touch $@
+
+cts: $(BUILD)/5_cts.odb
+global-route: $(BUILD)/6_1_global_route.odb
+route: $(BUILD)/6_2_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/5_cts.odb: flow/cts.tcl flow/report.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/4_gate.ok
+	$(OPENROAD) -log $(LOGS)/5_cts.log flow/cts.tcl
+
+$(BUILD)/6_1_global_route.odb: flow/global_route.tcl flow/report.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/5_cts.odb
+	$(OPENROAD) -log $(LOGS)/6_1_global_route.log flow/global_route.tcl
+
+$(BUILD)/6_2_route.odb: flow/detail_route.tcl $(FLOW_COMMON) $(BUILD)/6_1_global_route.odb
+	$(OPENROAD) -log $(LOGS)/6_2_route.log flow/detail_route.tcl
+
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+$(BUILD)/6_final.odb: flow/finish.tcl flow/report.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/6_2_route.odb
+	$(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl
+
+# ------------------------------------------------------------------------------
+# Layout stream
+# ------------------------------------------------------------------------------
+
+# KLayout finds the LEF files relative to the DEF's folder, so the technology
+# file is written beside the DEF. The SRAM views hold empty placeholder cells.
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES   := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+STREAM_LEFS  := $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+                $(foreach sram,$(SRAM_NAMES),$(SRAM_VIEWS)/lef/$(sram).lef)
+STREAM_GDS   := $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds \
+                $(foreach sram,$(SRAM_NAMES),$(SRAM_VIEWS)/gds/$(sram).gds)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_PLATFORM)/sg13g2.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD) \
+	  --map-files $(KIT_PLATFORM)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd layer_map="" \
+	  -rd tech_file=$(BUILD)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+check-floorplan: $(BUILD)/4_gate.ok
+	CHECK_DB=$(BUILD)/4_place.odb CHECK_START_DB=$(BUILD)/3_floorplan.odb \
+	  $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+# The kernel SRAM turned with its pins to the die edge must be refused
+check-floorplan-case: $(BUILD)/4_gate.ok
+	! CHECK_DB=$(BUILD)/4_place.odb CHECK_START_DB=$(BUILD)/3_floorplan.odb \
+	  CHECK_OVERLAY=tests/cases/kernel_sram_facing_west.def \
+	  $(OPENROAD) -log $(LOGS)/check_floorplan_case.log scripts/check_floorplan.tcl
+	grep -q "^FAIL kernel pins" $(LOGS)/check_floorplan_case.log
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Verification and continuous integration
+# ------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CORES  ?= 6
+
+test-model:
+	python3 model/test_model.py
+
+# The committed cases must be what the generator and model give today
+test-cases:
+	rm -rf build/cases
+	python3 tests/gen_cases.py --folder build/cases
+	diff -r -q build/cases tests/cases --exclude='*.def'
+
+test-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_CORES) --out build/signoff/function
+
+test: test-model test-cases test-function
+
+# Constraints and taps of the placed database in every mode and corner
+early: $(BUILD)/4_gate.ok
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb --out build/signoff/early
+
+check: test place check-floorplan check-floorplan-case early

@@ -1,0 +1,24 @@
+.. ============================================================================
+.. index.rst    Table of runs
+.. ============================================================================
+
+=====================
+Cuillin-ICAL runs
+=====================
+
+Each run that decided something has a record of its own. Timing is at the
+slow corner for setup and the fast corner for hold, in the functional mode.
+
+.. table:: Runs
+
+   ====  =======  ============  ========  ============  ==========  ========  =====  ===========  =================================
+   Run   Commit   Stage         WNS ns    TNS ns        Hold ns     Overflow  DRC    Area µm²     Record
+   ====  =======  ============  ========  ============  ==========  ========  =====  ===========  =================================
+   001   49c3eac  synthesis     —         —             —           —         —      542,956      ``001_first_synthesis.rst``
+   002   b0b170d  placement     −7.655    −2,323.3      −0.201      —         —      681,953      ``002_first_placement.rst``
+   002   b0b170d  placement     −0.121    −0.841        −0.201      —         —      687,146      ``002_first_placement.rst``
+   ====  =======  ============  ========  ============  ==========  ========  =====  ===========  =================================
+
+Area is the standard-cell area without the macros. Run 002's first row is
+without timing repair, its second with it. Hold at placement is with ideal
+clocks.
