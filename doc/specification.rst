@@ -471,3 +471,63 @@ the column carried it. A column without valid returns sends no beat.
    read-to-issue distance           6           3 × (REACH + 1)
    macro area                       545,438     7 × 596.48 × 118.78 + 416.64 × 118.78 µm²
    ===============================  ==========  ====================================
+
+8. Floorplan and power
+======================
+
+8.1 Outline
+-----------
+
+The outline is a 2:1 rectangle. The core area is the cell area after
+synthesis, with scan flops in place and synthesis buffers removed, plus the
+macro area, divided by the starting utilization of 0.54. The first placed run
+gave 628,574 µm² of cells and 545,438 µm² of macros, so the core is
+2,085.60 µm by 1,043.28 µm. The die adds a margin of 4.80 µm at the sides and
+3.78 µm at the top and bottom.
+
+Each long edge holds one strip of SRAMs: three frame banks along the edge and
+one table SRAM turned against the short edge. A strip is
+118.78 + 20 + 3 × 596.48 + 2 × 20 = 1,968 µm long, so the core is never
+narrower than that. A table SRAM would join its strip unturned only in a
+core of 2,266 µm (south, gain SRAM) or 2,446 µm (north, kernel SRAM), so at
+2,085.60 µm both are turned.
+
+.. table:: Macro placement
+
+   ==========================  ===========================  ===========  ========
+   Macro                       Place                        Orientation  Pins face
+   ==========================  ===========================  ===========  ========
+   banks 0 to 2 (group 0)      south edge, from the west    MX           north
+   gain SRAM (256x32)          south-east corner            R270         west
+   kernel SRAM (256x48)        north-west corner            R90          east
+   banks 3 to 5 (group 1)      north edge, east of kernel   R0           south
+   ==========================  ===========================  ===========  ========
+
+Every macro has a 10 µm keep-out for cells. The 166 west pins lie between
+the south strip and the kernel SRAM, and the 65 output pins on the east edge
+between the gain SRAM and the north strip. Logic follows the data from west
+to east between the strips.
+
+8.2 Power grid
+--------------
+
+The grid has Metal1 rails along the rows and TopMetal1 stripes across them,
+2.2 µm wide in VDD and VSS pairs at a 75.6 µm pitch, joined to the rails by
+via stacks. The block's supply pins are the TopMetal1 stripes, and TopMetal2
+is left to the SoC. Metal5 is used over the SRAMs only. Over the cells it
+would run along the rails and block the via stacks from the rails to
+TopMetal1 beneath every stripe of the other net. On the six unturned SRAMs,
+Metal5 straps at a 20 µm pitch cross the upright Metal4 supply bars. On the
+two turned SRAMs the bars run along the strip, so each bar gets a Metal5
+stripe of its own width laid over it, joined by Via4, and TopMetal1 joins
+the Metal5 where it crosses.
+
+8.3 Clocks
+----------
+
+``clk`` and ``cfg_clk`` enter on the west edge. The root gates
+(``u_pipe_gate`` for the gather and datapath, the table gate in
+``u_tables``) sit near the root of the ``clk`` tree, and synthesis adds
+register-level gates below them. The SRAM clock pins are driven ahead of
+the registers that launch their inputs, which gives the SRAM inputs their
+hold margin at both corners (review finding R6).
