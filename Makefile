@@ -140,3 +140,104 @@ early: $(BUILD)/4_gate.ok
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb --out build/signoff/early
 
 check: test place check-floorplan check-floorplan-case early
+
+# ------------------------------------------------------------------------------
+# Target measurements
+# ------------------------------------------------------------------------------
+
+MEASURE_THREADS := 4
+MEASURE_LOGS    := build/scripts
+MEASURE         := THREADS=$(MEASURE_THREADS) openroad -no_init -no_splash -exit -threads $(MEASURE_THREADS)
+
+FANOUT_DB    ?= $(BUILD)/4_place.odb
+UTIL_DB      ?= $(BUILD)/3_floorplan.odb
+HOLD_PRE_DB  ?= $(BUILD)/5_1_clock_tree.odb
+HOLD_POST_DB ?= $(BUILD)/6_final.odb
+POWER_DB     ?= $(BUILD)/6_final.odb
+SCAN_DB      ?= $(BUILD)/4_place.odb
+
+.PHONY: measure measure-cases
+.PHONY: measure-latency measure-unknown measure-fanout measure-hold measure-utilization
+.PHONY: measure-idle-power measure-scan
+.PHONY: measure-latency-case measure-unknown-case measure-fanout-case measure-hold-case
+.PHONY: measure-utilization-case measure-idle-power-case measure-scan-case
+
+measure: measure-latency measure-unknown measure-fanout measure-hold measure-utilization \
+  measure-idle-power measure-scan
+
+measure-cases: measure-latency-case measure-unknown-case measure-fanout-case measure-hold-case \
+  measure-utilization-case measure-idle-power-case measure-scan-case
+
+measure-latency:
+	python3 scripts/measure_latency.py
+
+measure-unknown:
+	python3 scripts/check_unknown.py
+
+measure-fanout: $(FANOUT_DB)
+	@mkdir -p $(MEASURE_LOGS)
+	FANOUT_DB=$(FANOUT_DB) $(MEASURE) -log $(MEASURE_LOGS)/fanout.log scripts/fanout.tcl
+
+measure-hold: $(HOLD_PRE_DB) $(HOLD_POST_DB)
+	@mkdir -p $(MEASURE_LOGS)
+	HOLD_PRE_DB=$(HOLD_PRE_DB) HOLD_POST_DB=$(HOLD_POST_DB) \
+	  $(MEASURE) -log $(MEASURE_LOGS)/hold_buffers.log scripts/hold_buffers.tcl
+
+measure-utilization: $(UTIL_DB)
+	@mkdir -p $(MEASURE_LOGS)
+	UTIL_DB=$(UTIL_DB) $(MEASURE) -log $(MEASURE_LOGS)/utilization.log scripts/utilization.tcl
+
+measure-idle-power: $(POWER_DB)
+	python3 scripts/idle_power.py --db $(POWER_DB)
+
+measure-scan: $(SCAN_DB)
+	python3 scripts/scan_shift.py --db $(SCAN_DB) --chains $(BUILD)/reports/scan_chains.rpt
+
+# Each script must refuse its bad input, and for the reason given
+
+# REACH 3 is over the bound by the specification's own count
+measure-latency-case:
+	@mkdir -p $(MEASURE_LOGS)
+	! python3 scripts/measure_latency.py --reach 3 --out build/scripts/latency_reach3 \
+	  > $(MEASURE_LOGS)/latency_case.log
+	grep -q "^FAIL latency 22 cycles" $(MEASURE_LOGS)/latency_case.log
+
+# Without its table writes the workload reads unknown kernels and gains
+measure-unknown-case:
+	@mkdir -p $(MEASURE_LOGS)
+	! python3 scripts/check_unknown.py --stim tests/cases/workload.stim --without-tables \
+	  --out build/scripts/unknown_case > $(MEASURE_LOGS)/unknown_case.log
+	grep -q "^FAIL four-state: [1-9][0-9]* unknown samples of out_data" $(MEASURE_LOGS)/unknown_case.log
+
+measure-fanout-case:
+	@mkdir -p $(MEASURE_LOGS)
+	! FANOUT_DB=tests/cases/flop_fanout_tree.def \
+	  $(MEASURE) -log $(MEASURE_LOGS)/fanout_case.log scripts/fanout.tcl
+	grep -q "^FAIL fanout: worst flop output drives 20 loads" $(MEASURE_LOGS)/fanout_case.log
+
+measure-hold-case:
+	@mkdir -p $(MEASURE_LOGS)
+	! HOLD_PRE_DB=tests/cases/hold_before.def HOLD_POST_DB=tests/cases/hold_after.def \
+	  $(MEASURE) -log $(MEASURE_LOGS)/hold_buffers_case.log scripts/hold_buffers.tcl
+	grep -q "^FAIL hold buffers: 15.72 %" $(MEASURE_LOGS)/hold_buffers_case.log
+
+measure-utilization-case:
+	@mkdir -p $(MEASURE_LOGS)
+	! UTIL_DB=tests/cases/outline_small.def \
+	  $(MEASURE) -log $(MEASURE_LOGS)/utilization_case.log scripts/utilization.tcl
+	grep -q "^FAIL utilization: 76.1 %" $(MEASURE_LOGS)/utilization_case.log
+
+# The same design with its root clock gates held open
+measure-idle-power-case: $(POWER_DB)
+	@mkdir -p $(MEASURE_LOGS)
+	! python3 scripts/idle_power.py --db $(POWER_DB) --root-gates-open --out build/scripts/power_open \
+	  > $(MEASURE_LOGS)/idle_power_case.log
+	grep -q "^FAIL idle power: [0-9.]* % of full load" $(MEASURE_LOGS)/idle_power_case.log
+
+# The floorplan database holds the flops before the chains are stitched
+measure-scan-case: $(BUILD)/3_floorplan.odb $(BUILD)/4_place.odb
+	@mkdir -p $(MEASURE_LOGS)
+	! python3 scripts/scan_shift.py --db $(BUILD)/3_floorplan.odb \
+	  --chains $(BUILD)/reports/scan_chains.rpt --out build/scripts/scan_case \
+	  > $(MEASURE_LOGS)/scan_shift_case.log
+	grep -q "^FAIL scan shift: 0 of 8 chains" $(MEASURE_LOGS)/scan_shift_case.log

@@ -36,33 +36,45 @@ detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM launch registers
 # ------------------------------------------------------------------------------
 
-# The SRAM inputs need about 1 ns of hold at the slow corner. Each SRAM is
-# left off the tree and tapped afterwards from a tree net that is early by
-# sram_clock_lead against the registers that launch into it, which also adds
-# that time to the read path.
-set sram_clock_lead 0.30
-set srams_clocked {}
+# Registers that reach a pin through at most a few gates
+proc launch_registers {iterm depth} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth > 4} {
+    return {}
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return {}
+  }
+  set inst [$driver getInst]
+  if {[$inst findITerm CLK] ne "NULL"} {
+    return [list [$inst getName]]
+  }
+  set found {}
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal]} {
+      lappend found {*}[launch_registers $input [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+
+set sram_launch {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set sram [$inst getName]
-  set paths [find_timing_paths -to [get_pins $sram/A_*] -path_delay min \
-    -group_path_count 1000 -endpoint_path_count 1]
   set launch {}
-  foreach path $paths {
-    set start [get_property $path startpoint]
-    if {[string match */CLK [get_full_name $start]]} {
-      lappend launch $start
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "A_CLK"} {
+      lappend launch {*}[launch_registers $iterm 0]
     }
   }
   if {![llength $launch]} {
-    error "no register launches into $sram"
+    error "no register launches into [$inst getName]"
   }
-  set clock_pin [$inst findITerm A_CLK]
-  dict set srams_clocked $sram [list [[$clock_pin getNet] getName] $launch]
-  $clock_pin disconnect
+  dict set sram_launch [$inst getName] [lsort -unique $launch]
 }
 
 # ------------------------------------------------------------------------------
@@ -70,86 +82,107 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 
 # Liberty's fanout limit of 8 binds the clock nets too, so the leaf clusters
-# hold eight sinks at most
+# hold eight sinks at most. The tree builder finds no layout for its dummy
+# loads on this kit (CTS-0118), so they are left out.
 clock_tree_synthesis \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 \
-  -repair_clock_nets
+  -distance_between_buffers 300 \
+  -repair_clock_nets \
+  -dont_use_dummy_load
 
 set_propagated_clock [all_clocks]
 detailed_placement
+write_db $build/5_1_clock_tree.odb
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # SRAM clock taps
 # ------------------------------------------------------------------------------
 
-proc slow_arrival {pin} {
+# The SRAM inputs need about 1 ns of hold at the slow corner. The tree builder
+# balances each SRAM with the registers through a chain of delay buffers, so
+# the SRAM clock pin is moved up its chain to the net that leads the
+# registers that launch into it by sram_clock_lead, allowing 0.2 ns for each
+# millimetre of wire. The lead also adds that time to the read path. Buffers
+# left without loads are removed.
+set sram_clock_lead 0.30
+
+proc arrival_at {pin corner} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  set arrival [lindex [dict values $times] 0]
-  return [sta::time_sta_ui [dict get $arrival slow]]
+  return [sta::time_sta_ui [dict get [lindex [dict values $times] 0] $corner]]
 }
 
-# Nets reached from a source net through buffers only, so that a tap never
-# crosses a clock gate
-proc buffered_nets {source} {
-  set found {}
-  set pending [list $source]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL"} {
-        lappend pending $output
-      }
-    }
+proc driver_pin {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
   }
-  return $found
+  return [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
 }
 
-set taps [open $reports/sram_clock_taps.rpt w]
-dict for {sram clocking} $srams_clocked {
-  lassign $clocking source_name launch
-  set inst [$block findInst $sram]
-  lassign [[$inst findITerm A_CLK] getAvgXY] found pin_x pin_y
-  set launch_times [lmap pin $launch { slow_arrival $pin }]
-  set launch_mean [expr {[tcl::mathop::+ {*}$launch_times] / [llength $launch_times]}]
-  set target [expr {$launch_mean - $sram_clock_lead}]
+proc launch_mean {sram corner} {
+  global sram_launch
+  set times [lmap name [dict get $sram_launch $sram] { arrival_at [get_pins $name/CLK] $corner }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
 
-  # An error of 50 ps in arrival weighs as much as 150 um of clock wire
-  set best ""
-  set best_cost 1e9
-  foreach net [buffered_nets [$block findNet $source_name]] {
+proc sram_lead {sram corner} {
+  return [expr {[launch_mean $sram $corner] - [arrival_at [get_pins $sram/A_CLK] $corner]}]
+}
+
+sta::worst_slack -max
+set tap_lines {}
+set moves {}
+dict for {sram launch} $sram_launch {
+  set clock_pin [[$block findInst $sram] findITerm A_CLK]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set target [expr {[launch_mean $sram slow] - $sram_clock_lead}]
+  set tree_lead [sram_lead $sram slow]
+
+  set net [$clock_pin getNet]
+  set levels 0
+  while {1} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [$driver getInst] eq "NULL"} continue
-    if {[llength [$net getITerms]] > 8} continue
-    set driver_inst [$driver getInst]
-    set arrival [slow_arrival [get_pins [$driver_inst getName]/X]]
-    lassign [$driver_inst getLocation] x y
+    if {$driver eq "NULL"} break
+    lassign [[$driver getInst] getLocation] x y
     set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    set cost [expr {abs($arrival - $target) + $distance * 0.05 / 150}]
-    if {$cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-      set best_arrival $arrival
-      set best_distance $distance
-    }
+    if {[arrival_at [driver_pin $net] slow] + 0.0002 * $distance <= $target} break
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    set net [$input getNet]
+    incr levels
   }
-  if {$best eq ""} {
-    error "no clock net can tap $sram"
-  }
-  [$inst findITerm A_CLK] connect $best
-  puts $taps [format "%-32s %-28s launch %.3f ns, target %.3f ns, tap %.3f ns at %.0f um" \
-    $sram [$best getName] $launch_mean $target $best_arrival $best_distance]
+  dict set moves $sram $net
+  lappend tap_lines [format "%-32s tree lead %6.3f ns, tapped %d buffers up on %s" \
+    $sram $tree_lead $levels [$net getName]]
 }
+
+dict for {sram net} $moves {
+  set clock_pin [[$block findInst $sram] findITerm A_CLK]
+  set old_net [$clock_pin getNet]
+  $clock_pin connect $net
+  while {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+    set buffer [[$old_net getFirstOutput] getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old_net
+    set old_net $input_net
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack -max
+dict for {sram launch} $sram_launch {
+  lappend tap_lines [format "%-32s lead %.3f ns at slow, %.3f ns at fast" $sram \
+    [sram_lead $sram slow] [sram_lead $sram fast]]
+}
+set taps [open $reports/sram_clock_taps.rpt w]
+puts $taps [join $tap_lines \n]
 close $taps
 puts [exec cat $reports/sram_clock_taps.rpt]
 
@@ -188,22 +221,10 @@ estimate_parasitics -placement
 write_timing_reports 5_cts
 write_summary 5_cts
 
-# SRAM clock arrival against the registers that launch into each SRAM
+# SRAM clock lead after repair
 set taps [open $reports/sram_clock_taps.rpt a]
-dict for {sram clocking} $srams_clocked {
-  lassign $clocking source_name launch
-  set clock_times [::clock_arrival::at_vertex [lindex [[get_pins $sram/A_CLK] vertices] 0] rise]
-  foreach corner {slow fast} {
-    set launch_times {}
-    foreach pin $launch {
-      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-      lappend launch_times [dict get [lindex [dict values $times] 0] $corner]
-    }
-    set launch_mean [expr {[tcl::mathop::+ {*}$launch_times] / [llength $launch_times]}]
-    set sram_time [dict get [lindex [dict values $clock_times] 0] $corner]
-    puts $taps [format "%-32s %-4s SRAM clock %.3f ns, launch mean %.3f ns, lead %.3f ns" $sram $corner \
-      [sta::time_sta_ui $sram_time] [sta::time_sta_ui $launch_mean] \
-      [sta::time_sta_ui [expr {$launch_mean - $sram_time}]]]
-  }
+dict for {sram launch} $sram_launch {
+  puts $taps [format "%-32s lead %.3f ns at slow, %.3f ns at fast, after repair" $sram \
+    [sram_lead $sram slow] [sram_lead $sram fast]]
 }
 close $taps

@@ -22,8 +22,7 @@ check_placement -verbose
 # Detailed routing
 # ------------------------------------------------------------------------------
 
-set route_options [list -top_routing_layer [lindex $signal_layers end] \
-  -output_drc $reports/6_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
+set route_options [list -output_drc $reports/6_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_options
 
 # Diodes need room, so the fill is taken out for each round of antenna repair

@@ -37,3 +37,39 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in open"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset ports; assertion and release both pass two stages in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "test_mode routes the reset ports straight to the reset pins; the tester holds them inactive while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request_out"]
+reason = "register-port request level, cfg_clk to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.ack_out"]
+reason = "register-port acknowledge level, clk to cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.command_write", "u_reg_port.command_addr", "u_reg_port.command_wdata"]
+reason = "command held from the request until the acknowledge; the core captures it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.response"]
+reason = "read data held until the request falls; the port side captures it on the synchronized acknowledge"
