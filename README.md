@@ -11,29 +11,34 @@ a 50 MHz configuration port.
 
 ![Placed layout](runs/layout_placed.png)
 
-The picture is the placed database of run 002 (south and north SRAM strips,
-the turned kernel SRAM at the north-west corner and the turned gain SRAM at
-the south-east corner, TopMetal1 supply stripes).
+The picture is the placed database of run 002: the south and north SRAM
+strips, the turned kernel SRAM at the north-west corner, the turned gain SRAM
+at the south-east corner, and the TopMetal1 supply stripes.
 
 ## Targets and results
 
-Figures come from commit `HEAD` as named in each run record under `runs/`.
-The design is **not signed off**: routing and the full sign-off run are still
-open.
+The design is **not signed off**. The full `signoff run` has not yet run on a
+routed database, and the fanout target is missed. The figures below come
+from the RTL of commit `b0b170d` (REACH 1), the flow of commit `3e99a54` and
+the scripts of commit `6f5434e`; each names its run record under `runs/` or
+the check that printed it.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
 | Column throughput (`FIGURE column_cycles`) | at most 385 cycles | 384 | bench, workload run |
-| Latency, frame-store read to output | one value, at most 20 | 16 by specification; script pending | — |
-| Placed setup WNS, slow corner, ideal clocks | no worse than −0.36 ns | −0.121 ns | 002 |
-| Start utilization | 54% | 54.0% | 002 |
-| Cells as placed | about 32,000 (ceiling 64,000) | 42,608 instances (41,654 without tie cells) | 002 |
-| Fanout per flop through buffer trees | at most 16 | open | — |
-| Idle power ratio | at most 15% | open | — |
-| Hold-buffer area | under 8% | open | — |
-| Static IR drop | 3% per rail | open | — |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench, commit b0b170d |
-| Coverage | 90% lines and branches | 100% lines, 99.2% branches | bench, commit b0b170d |
+| Latency, frame-store read to output | one value, at most 20 | 16 for all 5,376 returns | `make measure-latency` |
+| Setup, slow corner, 7.27 ns | WNS ≥ 0 at sign-off | +0.033 ns after the clock tree, −0.010 ns at global route | run 003 |
+| Placed setup WNS, ideal clocks | no worse than −0.36 ns | −0.121 ns | run 002 |
+| Hold, fast corner | WNS ≥ 0 at sign-off | +0.040 ns at global route | run 003 |
+| Hold-buffer area | under 8% of cell area | 1.02% (476 cells) | run 003, `make measure-hold` |
+| Fanout per flop through buffer trees | at most 16 | **615** (`u_gather.iss_word[31]`) | `make measure-fanout` |
+| Idle power ratio | at most 15% | 10.5% (estimate: typical corner, placement parasitics) | `make measure-idle-power` on the global-route database |
+| Start utilization | 54% | 54.0% | run 002, `make measure-utilization` |
+| Cells as placed | about 32,000 (ceiling 64,000) | 42,608 at placement, 44,485 at global route | runs 001 to 003 |
+| Scan | eight balanced chains | 8 chains of 676 and 677 flops; shift simulation passes | run 002, `make measure-scan` |
+| Static IR drop | 3% per rail | not measured yet | — |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench, CI |
+| Coverage | 90% lines and branches | 100% lines, 99.2% branches | bench, CI |
 
 ## Repository
 
@@ -74,20 +79,31 @@ macros, unconnected supplies), the floorplan check and its failing case, and
 missing and calls it.
 
 Other targets: `make synth`, `make scan`, `make floorplan`, `make place`
-(each saves its database under `build/flow/`), `make test`, `make early`.
+(each saves its database under `build/flow/`), `make test`, `make early`,
+`make measure` (the project's own target measurements) and
+`make measure-cases` (each of those scripts on its bad input, which must
+fail).
 `make -j8 THREADS=8` repeats a run exactly; the thread count is pinned.
 
 ## Status
 
 Closed:
-- specification, interface and review findings (R1 to R8, C1 to C4, F1 to F4)
+- specification, interface, integration notes and review findings (R1 to R8,
+  C1 to C4, F1 to F4), each with the run that covers it
 - reference model; RTL of every unit at full size; the testbench with eleven
-  runs, all passing; coverage and mutants above their bars
+  runs, all passing; coverage and mutants above their bars, in CI
 - REACH chosen from the first synthesis (run 001)
-- flow through placement on the designed floorplan
+- flow through placement on the designed floorplan, with placed timing
+  within the target (run 002); clock tree with SRAM clock taps and global
+  routing without overflow (run 003)
+- project scripts for latency, four-state simulation, fanout, hold-buffer
+  area, utilization, idle power and scan shift, each seen to fail on a bad
+  input (`make measure-cases`)
 
 Open:
-- clock tree, routing, GDS and the full sign-off run
-- project scripts: latency, fanout, idle power, hold-buffer area, scan shift
-  simulation, four-state simulation
-- RTL freeze
+- fanout: registered copies for the pulse-width table's index and the
+  register port's address and write data (listed in `signoff/pending`)
+- detailed routing's last antenna round, fill, GDS and the first full
+  `signoff run` in both modes; `make signoff`
+- hand-off views (abstract LEF, Liberty, netlist, SPEF, SDC)
+- RTL freeze, which waits for the fanout change
