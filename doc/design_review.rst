@@ -73,7 +73,7 @@ sign-off check that covers it. The runs are those of the testbench
          use.
    F3    A flush time shorter than a pass starts a       moderate  The effective flush time is at least 420        run ``quiet``
          virtual column while the pass is running.                 cycles.
-   F4    With the beat checks in place no legal or       minor     The overflow guard and its counter are kept;    not reachable by a test; listed
-         checked stream can fill the write buffer, so              the specification says so.                      as an exclusion with its reason
-         the overflow guard cannot be reached.
+   F4    With the beat checks in place no legal or       minor     The overflow guard and its counter are kept;    every run checks that
+         checked stream can fill the write buffer, so              the specification says so.                      DROP_OVERFLOW stays 0; no stimulus
+         the overflow guard cannot be reached.                                                                     at the ports can make it count
    ====  ==============================================  ========  ==============================================  ==================================
