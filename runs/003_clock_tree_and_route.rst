@@ -63,11 +63,32 @@ Global routing used Metal2 to Metal5 at 57.6%, 66.2%, 22.4% and 30.7% of
 their resources, with no overflow, in 35 s.
 
 Detailed routing finished its first pass with no violation (2,656 after the
-first iteration). The antenna check then found 7 nets, repaired with 14
-diodes; the second routing pass again ended with no violation, and 3 nets
-still broke the antenna rule, so a third round started. That round, fill, the
-GDS and the full sign-off run had not finished when these figures were
-taken.
+first iteration). Antenna repair then took four rounds, each followed by
+another routing pass that ended with no violation: 7 nets, then 3, 3 and 1
+still broke the rule. The final database (``6_final.odb``, 139 antenna
+diodes) read, with the flow's own extraction:
+
+.. table:: Final database (flow's extraction, propagated clocks)
+
+   =====================  ===========
+   Figure                 Value
+   =====================  ===========
+   setup WNS, slow        −0.490 ns
+   setup TNS, slow        −19.769 ns
+   hold WNS, slow         −0.139 ns
+   hold WNS, fast         −0.108 ns
+   hold TNS, fast         −1.692 ns
+   routing violations     0
+   antenna nets left      1
+   =====================  ===========
+
+Setup fell from −0.010 ns at global route to −0.490 ns, and hold went
+negative, so the detailed route needs the timing repair that the help
+describes before sign-off: an ECO round on the routed database, or more
+margin at global route. The electrical report also lists slew over the
+limit on two clock-gate enables (3.57 ns against 2.51 ns), ``A_REN`` of bank
+3 (0.78 ns against 0.60 ns), and ``u_input.u_write_buffer.drain_word[4]``
+driving 22 loads against the kit's 8. These are the next work.
 
 Not checked here: the full sign-off run (timing with extracted parasitics,
 DRC, LVS, IR drop, equivalence, gate-level simulation, crossings).

@@ -19,10 +19,10 @@ slow corner for setup and the fast corner for hold, in the functional mode.
    002   b0b170d  placement     −0.121    −0.841        −0.201      —         —      687,146      ``002_first_placement.rst``
    003   b0b170d  clock tree    +0.033    0.000         +0.027      —         —      757,487      ``003_clock_tree_and_route.rst``
    003   b0b170d  global route  −0.010    −0.015        +0.040      0         —      758,528      ``003_clock_tree_and_route.rst``
+   003   b0b170d  detail route  −0.490    −19.769       −0.108      —         0      758,528      ``003_clock_tree_and_route.rst``
    ====  =======  ============  ========  ============  ==========  ========  =====  ===========  =================================
 
 Area is the standard-cell area without the macros. Run 002's first row is
 without timing repair, its second with it. Hold at placement is with ideal
-clocks; from run 003 on, clocks are propagated. Run 003's detailed route had
-no violation after its first pass, and its antenna rounds were still running
-when the record was written.
+clocks; from run 003 on, clocks are propagated. Run 003's detailed route is
+the flow's own extraction, before sign-off.

@@ -27,9 +27,9 @@ the check that printed it.
 |---|---|---|---|
 | Column throughput (`FIGURE column_cycles`) | at most 385 cycles | 384 | bench, workload run |
 | Latency, frame-store read to output | one value, at most 20 | 16 for all 5,376 returns | `make measure-latency` |
-| Setup, slow corner, 7.27 ns | WNS ≥ 0 at sign-off | +0.033 ns after the clock tree, −0.010 ns at global route | run 003 |
+| Setup, slow corner, 7.27 ns | WNS ≥ 0 at sign-off | **−0.490 ns** after detailed route (flow's extraction); +0.033 ns after the clock tree | run 003 |
 | Placed setup WNS, ideal clocks | no worse than −0.36 ns | −0.121 ns | run 002 |
-| Hold, fast corner | WNS ≥ 0 at sign-off | +0.040 ns at global route | run 003 |
+| Hold, fast corner | WNS ≥ 0 at sign-off | **−0.108 ns** after detailed route; +0.040 ns at global route | run 003 |
 | Hold-buffer area | under 8% of cell area | 1.02% (476 cells) | run 003, `make measure-hold` |
 | Fanout per flop through buffer trees | at most 16 | **615** (`u_gather.iss_word[31]`) | `make measure-fanout` |
 | Idle power ratio | at most 15% | 10.5% (estimate: typical corner, placement parasitics) | `make measure-idle-power` on the global-route database |
@@ -94,8 +94,9 @@ Closed:
   runs, all passing; coverage and mutants above their bars, in CI
 - REACH chosen from the first synthesis (run 001)
 - flow through placement on the designed floorplan, with placed timing
-  within the target (run 002); clock tree with SRAM clock taps and global
-  routing without overflow (run 003)
+  within the target (run 002); clock tree with SRAM clock taps, global
+  routing without overflow, and detailed routing without violations
+  (run 003)
 - project scripts for latency, four-state simulation, fanout, hold-buffer
   area, utilization, idle power and scan shift, each seen to fail on a bad
   input (`make measure-cases`)
@@ -103,7 +104,9 @@ Closed:
 Open:
 - fanout: registered copies for the pulse-width table's index and the
   register port's address and write data (listed in `signoff/pending`)
-- detailed routing's last antenna round, fill, GDS and the first full
-  `signoff run` in both modes; `make signoff`
+- timing after detailed routing (setup −0.490 ns, hold −0.108 ns in the
+  flow's own extraction), one antenna net, slew on two clock-gate enables and
+  one SRAM pin, and one fanout of 22 against the kit's 8 (run 003)
+- the GDS and the first full `signoff run` in both modes; `make signoff`
 - hand-off views (abstract LEF, Liberty, netlist, SPEF, SDC)
 - RTL freeze, which waits for the fanout change
