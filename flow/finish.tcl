@@ -11,6 +11,14 @@ set block [ord::get_db_block]
 # Final views
 # ------------------------------------------------------------------------------
 
+# Verilog keeps instances and nets in one name space, and the tie cells
+# share their names with their nets
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # Written ahead of extraction, which drops the router's patches
 global_connect
 write_db $build/6_final.odb

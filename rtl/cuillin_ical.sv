@@ -90,7 +90,7 @@ module cuillin_ical #(
   logic [19:0] flush_time;
   logic        swap_request;
   logic        scrubbing;
-  logic [5:0]  busy_ahead;
+  logic [17:0] busy_ahead;
   logic [1:0]  drain_valid;
   logic [11:0] drain_bank;
   logic [15:0] drain_addr;
@@ -196,11 +196,11 @@ module cuillin_ical #(
 
   logic                 iss_valid;
   logic [37:0]          iss_word;
+  logic [63:0]          iss_width_select;
   logic [6:0]           iss_channel;
   logic [1:0]           iss_echo;
   logic                 iss_first;
   logic                 iss_frame;
-  logic                 iss_page;
   logic [LANES*114-1:0] nb_word;
   logic                 pipe_read;
   logic [6:0]           pipe_channel;
@@ -229,11 +229,11 @@ module cuillin_ical #(
     .capture_word      (capture_word),
     .iss_valid         (iss_valid),
     .iss_word          (iss_word),
+    .iss_width_select  (iss_width_select),
     .iss_channel       (iss_channel),
     .iss_echo          (iss_echo),
     .iss_first         (iss_first),
     .iss_frame         (iss_frame),
-    .iss_page          (iss_page),
     .nb_word           (nb_word),
     .pipe_read         (pipe_read),
     .pipe_channel      (pipe_channel),
@@ -295,8 +295,6 @@ module cuillin_ical #(
   // Recalibration and output register
   // --------------------------------------------------------------------------
 
-  logic [4:0]  pw_index;
-  logic        pw_page;
   logic [11:0] pw_q;
   logic [5:0]  out_exponent;
   logic        ev_beat_out;
@@ -310,10 +308,7 @@ module cuillin_ical #(
     .iss_echo            (iss_echo),
     .iss_first           (iss_first),
     .iss_frame           (iss_frame),
-    .iss_page            (iss_page),
     .gain_q              (gain_q),
-    .pw_index            (pw_index),
-    .pw_page             (pw_page),
     .pw_q                (pw_q),
     .out_exponent        (out_exponent),
     .intensity_corrected (intensity_corrected),
@@ -330,6 +325,7 @@ module cuillin_ical #(
   logic        acc_start;
   logic        acc_write;
   logic [11:0] acc_addr;
+  logic [15:0] acc_counter_select;
   logic [31:0] acc_wdata;
   logic        acc_done;
   logic [31:0] acc_rdata;
@@ -347,8 +343,7 @@ module cuillin_ical #(
     .pipe_page    (pipe_page),
     .kernel_q     (kernel_q),
     .gain_q       (gain_q),
-    .pw_index     (pw_index),
-    .pw_page      (pw_page),
+    .pw_select    (iss_width_select),
     .pw_q         (pw_q),
     .host_req     (table_req),
     .host_write   (acc_write),
@@ -365,58 +360,60 @@ module cuillin_ical #(
   ical_regs #(
     .REACH (REACH)
   ) u_regs (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .cfg_rst_n        (cfg_rst_core_n),
-    .acc_start        (acc_start),
-    .acc_write        (acc_write),
-    .acc_addr         (acc_addr),
-    .acc_wdata        (acc_wdata[19:0]),
-    .acc_done         (acc_done),
-    .acc_rdata        (acc_rdata),
-    .table_req        (table_req),
-    .table_done       (table_done),
-    .table_rdata      (table_rdata),
-    .ev_column        (ev_column),
-    .ev_stored        (ev_stored),
-    .ev_beat_out      (ev_beat_out),
-    .ev_drop_protocol (ev_drop_protocol),
-    .ev_drop_overflow (ev_drop_overflow),
-    .ev_drop_reset    (ev_drop_reset),
-    .ev_early         (ev_early),
-    .ev_flush         (ev_flush),
-    .wbuf_level       (wbuf_level),
-    .st_scrub         (st_scrub),
-    .st_flush         (st_flush),
-    .st_pass          (st_pass),
-    .st_column_open   (st_column_open),
-    .page_active      (page_active),
-    .page_pending     (page_pending),
-    .swap_request     (swap_request),
-    .xtalk_window     (xtalk_window),
-    .bloom_window     (bloom_window),
-    .flush_time       (flush_time),
-    .out_exponent     (out_exponent)
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .cfg_rst_n          (cfg_rst_core_n),
+    .acc_start          (acc_start),
+    .acc_write          (acc_write),
+    .acc_addr           (acc_addr),
+    .acc_counter_select (acc_counter_select),
+    .acc_wdata          (acc_wdata[19:0]),
+    .acc_done           (acc_done),
+    .acc_rdata          (acc_rdata),
+    .table_req          (table_req),
+    .table_done         (table_done),
+    .table_rdata        (table_rdata),
+    .ev_column          (ev_column),
+    .ev_stored          (ev_stored),
+    .ev_beat_out        (ev_beat_out),
+    .ev_drop_protocol   (ev_drop_protocol),
+    .ev_drop_overflow   (ev_drop_overflow),
+    .ev_drop_reset      (ev_drop_reset),
+    .ev_early           (ev_early),
+    .ev_flush           (ev_flush),
+    .wbuf_level         (wbuf_level),
+    .st_scrub           (st_scrub),
+    .st_flush           (st_flush),
+    .st_pass            (st_pass),
+    .st_column_open     (st_column_open),
+    .page_active        (page_active),
+    .page_pending       (page_pending),
+    .swap_request       (swap_request),
+    .xtalk_window       (xtalk_window),
+    .bloom_window       (bloom_window),
+    .flush_time         (flush_time),
+    .out_exponent       (out_exponent)
   );
 
   ical_reg_port u_reg_port (
-    .cfg_clk        (cfg_clk),
-    .cfg_rst_n      (cfg_rst_sync_n),
-    .reg_req        (reg_req),
-    .reg_write      (reg_write),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_ack        (reg_ack),
-    .reg_rdata      (reg_rdata),
-    .clk            (clk),
-    .cfg_rst_core_n (cfg_rst_core_n),
-    .core_ready     (core_ready),
-    .acc_start      (acc_start),
-    .acc_write      (acc_write),
-    .acc_addr       (acc_addr),
-    .acc_wdata      (acc_wdata),
-    .acc_done       (acc_done),
-    .acc_rdata      (acc_rdata)
+    .cfg_clk            (cfg_clk),
+    .cfg_rst_n          (cfg_rst_sync_n),
+    .reg_req            (reg_req),
+    .reg_write          (reg_write),
+    .reg_addr           (reg_addr),
+    .reg_wdata          (reg_wdata),
+    .reg_ack            (reg_ack),
+    .reg_rdata          (reg_rdata),
+    .clk                (clk),
+    .cfg_rst_core_n     (cfg_rst_core_n),
+    .core_ready         (core_ready),
+    .acc_start          (acc_start),
+    .acc_write          (acc_write),
+    .acc_addr           (acc_addr),
+    .acc_counter_select (acc_counter_select),
+    .acc_wdata          (acc_wdata),
+    .acc_done           (acc_done),
+    .acc_rdata          (acc_rdata)
   );
 
   // --------------------------------------------------------------------------

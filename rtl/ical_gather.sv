@@ -17,7 +17,7 @@ module ical_gather #(
   input  logic                   pass_frame,
   input  logic                   pass_page,
 
-  output logic [5:0]             busy_ahead,
+  output logic [17:0]            busy_ahead,
   output logic                   rq_group,
   output logic                   rq_target_read,
   output logic [2:0]             rq_target_bank,
@@ -29,11 +29,11 @@ module ical_gather #(
 
   output logic                   iss_valid,
   output logic [37:0]            iss_word,
+  output logic [63:0]            iss_width_select,
   output logic [6:0]             iss_channel,
   output logic [1:0]             iss_echo,
   output logic                   iss_first,
   output logic                   iss_frame,
-  output logic                   iss_page,
   output logic [LANES*114-1:0]   nb_word,
 
   output logic                   pipe_read,
@@ -105,14 +105,14 @@ module ical_gather #(
   // The write buffer chooses its drains a cycle before they reach the pins,
   // so it is told the banks of the access after next from a register. The
   // pass's first access is known only from pass_start in that cycle.
-  logic       next_active;
-  logic [7:0] next_step;
-  logic [1:0] next_echo;
-  logic [2:0] next_bank;
-  logic [2:0] next_phase;
-  logic [5:0] busy_next;
-  logic [5:0] busy_registered;
-  logic [5:0] busy_first;
+  logic            next_active;
+  logic [7:0]      next_step;
+  logic [1:0]      next_echo;
+  logic [2:0]      next_bank;
+  logic [2:0]      next_phase;
+  logic [5:0]      busy_next;
+  logic [2:0][5:0] busy_registered;
+  logic [5:0]      busy_first;
 
   always_comb begin
     next_active = go & ~last;
@@ -146,16 +146,21 @@ module ical_gather #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      busy_registered <= '0;
-    end else begin
-      busy_registered <= busy_next;
-    end
-  end
-
+  // One copy for each third of the write buffer's entries
   assign busy_first = pass_slot[0] ? 6'b001000 : 6'b000001;
-  assign busy_ahead = busy_registered | ({6{pass_start}} & busy_first);
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_busy
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        busy_registered[copy] <= '0;
+      end else begin
+        busy_registered[copy] <= busy_next;
+      end
+    end
+
+    assign busy_ahead[copy*6 +: 6] = busy_registered[copy] | ({6{pass_start}} & busy_first);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,7 +201,6 @@ module ical_gather #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rq_group          <= 1'b0;
       rq_target_read    <= 1'b0;
       rq_target_bank    <= '0;
       rq_target_addr    <= '0;
@@ -218,7 +222,6 @@ module ical_gather #(
       issue_step        <= 1'b0;
       table_step        <= 1'b0;
     end else begin
-      rq_group          <= pass_slot[0];
       rq_target_read    <= target_read;
       rq_target_bank    <= read_bank;
       rq_target_addr    <= {pass_slot[1], read_step[6:0]};
@@ -264,15 +267,29 @@ module ical_gather #(
   logic       load_echo2;
   logic       load_stage;
   logic       target_group;
+  logic       window_group;
   logic [2:0] phase_down;
   logic [2:0] phase_up;
 
   assign shift        = window_go & (window_echo == 2'd0);
   assign load_echo2   = window_go & (window_echo == 2'd1);
   assign load_stage   = window_go & (window_echo == 2'd2);
-  assign target_group = rq_group;
+  assign target_group = window_group;
   assign phase_down   = rotate_down(window_phase);
   assign phase_up     = rotate_up(window_phase);
+
+  // The window reads the capture word through its own copy of rq_group,
+  // which also drives the frame store
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rq_group     <= 1'b0;
+      window_group <= 1'b0;
+    end else begin
+      rq_group     <= pass_slot[0];
+      window_group <= pass_slot[0];
+    end
+  end
 
   logic [37:0] side_in  [3];
   logic [37:0] next_in  [3];
@@ -362,21 +379,23 @@ module ical_gather #(
 
   // Echo 2 of channel c+REACH is captured on the issue edge of (c,0), so in
   // that cycle its lane takes the capture flop directly.
-  logic       bypass;
-  logic       bypass_group;
-  logic [2:0] bypass_index;
-  logic       bypass_enable;
-  logic [37:0] bypass_in;
-  logic [37:0] newest_echo2;
+  localparam int BYPASS_COPIES = 7;
+
+  logic [BYPASS_COPIES-1:0] bypass;
+  logic                     bypass_group;
+  logic [2:0]               bypass_index;
+  logic                     bypass_enable;
+  logic [37:0]              bypass_in;
+  logic [37:0]              bypass_word;
+  logic [37:0]              window_word;
+  logic [37:0]              newest_echo2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bypass        <= 1'b0;
       bypass_group  <= 1'b0;
       bypass_index  <= '0;
       bypass_enable <= 1'b0;
     end else begin
-      bypass <= shift;
       if (shift) begin
         bypass_group  <= target_group;
         bypass_index  <= phase_up;
@@ -385,13 +404,25 @@ module ical_gather #(
     end
   end
 
-  assign bypass_in = bank_word(capture_word, bypass_group, bypass_index);
+  // One select register for each six bits of the lane word
+  for (genvar copy = 0; copy < BYPASS_COPIES; copy++) begin : g_bypass
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bypass[copy] <= 1'b0;
+      end else begin
+        bypass[copy] <= shift;
+      end
+    end
+  end
+
+  assign bypass_in   = bank_word(capture_word, bypass_group, bypass_index);
+  assign bypass_word = {bypass_in[37] & bypass_enable, bypass_in[36:0]};
+  assign window_word = {side_valid[SIDE-1][2], side_data[SIDE-1][2]};
 
   always_comb begin
-    if (bypass) begin
-      newest_echo2 = {bypass_in[37] & bypass_enable, bypass_in[36:0]};
-    end else begin
-      newest_echo2 = {side_valid[SIDE-1][2], side_data[SIDE-1][2]};
+    for (int b = 0; b < 38; b++) begin
+      newest_echo2[b] = bypass[b * BYPASS_COPIES / 38] ? bypass_word[b] : window_word[b];
     end
   end
 
@@ -401,6 +432,7 @@ module ical_gather #(
 
   logic        issue;
   logic        seen;
+  logic        iss_page;
   logic [37:0] target_word;
 
   assign issue = window_go & issue_step;
@@ -444,6 +476,19 @@ module ical_gather #(
     if (issue) begin
       iss_word <= target_word;
     end
+  end
+
+  // The pulse-width entry of the issued word, one-hot over page and width
+  // div 8, follows iss_page and iss_word edge for edge. It is decoded from
+  // their next values, so the table is read through one AND-OR level.
+  logic       width_page;
+  logic [4:0] width_index;
+
+  assign width_page  = window_first ? window_page : iss_page;
+  assign width_index = issue ? target_word[35:31] : iss_word[35:31];
+
+  always_ff @(posedge clk) begin
+    iss_width_select <= 64'd1 << {width_page, width_index};
   end
 
   // --------------------------------------------------------------------------

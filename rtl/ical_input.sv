@@ -15,7 +15,7 @@ module ical_input #(
   input  logic        swap_request,
 
   input  logic        scrubbing,
-  input  logic [5:0]  busy_ahead,
+  input  logic [17:0] busy_ahead,
   output logic [1:0]  drain_valid,
   output logic [11:0] drain_bank,
   output logic [15:0] drain_addr,
@@ -51,8 +51,9 @@ module ical_input #(
   // Input register
   // --------------------------------------------------------------------------
 
-  logic        beat_valid;
-  logic [48:0] beat;
+  logic             beat_valid;
+  logic [48:37]     beat;
+  logic [1:0][43:0] store_beat;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -62,9 +63,22 @@ module ical_input #(
     end
   end
 
+  // The write buffer takes word and channel from two copies of the input
+  // register, one for each half of its entries. Keep holds the three
+  // channel registers apart in synthesis.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      beat <= in_data[48:0];
+      beat <= in_data[48:37];
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_store_beat
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        store_beat[copy] <= in_data[43:0];
+      end
     end
   end
 
@@ -80,7 +94,10 @@ module ical_input #(
 
   logic       store;
   logic [5:0] store_bank;
+  // The channel bits equal beat[43:37] and are taken from the copies instead
+  // verilator lint_off UNUSEDSIGNAL
   logic [7:0] store_addr;
+  // verilator lint_on UNUSEDSIGNAL
   logic       buffer_full;
 
   ical_column_tracker #(
@@ -131,9 +148,9 @@ module ical_input #(
     .clk         (clk),
     .rst_n       (rst_n),
     .push        (store),
-    .push_word   (beat[36:0]),
+    .push_word   ({store_beat[1][36:0], store_beat[0][36:0]}),
     .push_bank   (store_bank),
-    .push_addr   (store_addr),
+    .push_addr   ({store_addr[7], store_beat[1][43:37], store_addr[7], store_beat[0][43:37]}),
     .busy_ahead  (busy_ahead),
     .full        (buffer_full),
     .level       (wbuf_level),

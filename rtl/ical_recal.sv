@@ -14,10 +14,7 @@ module ical_recal (
   input  logic [1:0]  iss_echo,
   input  logic        iss_first,
   input  logic        iss_frame,
-  input  logic        iss_page,
   input  logic [31:0] gain_q,
-  output logic [4:0]  pw_index,
-  output logic        pw_page,
   input  logic [11:0] pw_q,
   input  logic [5:0]  out_exponent,
   input  logic [11:0] intensity_corrected,
@@ -29,13 +26,6 @@ module ical_recal (
 
   // Each Booth multiplier is recoded and registered inside ical_booth_rows,
   // at the edge that loads its multiplicand here.
-
-  // --------------------------------------------------------------------------
-  // Pulse-width table lookup
-  // --------------------------------------------------------------------------
-
-  assign pw_index = iss_word[35:31];
-  assign pw_page  = iss_page;
 
   // --------------------------------------------------------------------------
   // Beat fields and valid pipeline
@@ -203,7 +193,7 @@ module ical_recal (
     .LAST_DIGIT         (8),
     .ACCUMULATE         (1'b1),
     .SIGN_CONSTANT      (1'b0),
-    .CONTROL_COPIES     (3)
+    .CONTROL_COPIES     (6)
   ) u_square_high (
     .clk          (clk),
     .multiplier   ({square_high_multiplier_s2, 7'd0}),
@@ -323,7 +313,7 @@ module ical_recal (
   ical_booth_rows #(
     .MULTIPLICAND_WIDTH (37),
     .MULTIPLIER_WIDTH   (12),
-    .CONTROL_COPIES     (4)
+    .CONTROL_COPIES     (8)
   ) u_scale_multiply (
     .clk          (clk),
     .multiplier   (intensity_corrected),

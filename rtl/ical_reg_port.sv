@@ -18,6 +18,7 @@ module ical_reg_port (
   output logic        acc_start,
   output logic        acc_write,
   output logic [11:0] acc_addr,
+  output logic [15:0] acc_counter_select,
   output logic [31:0] acc_wdata,
   input  logic        acc_done,
   input  logic [31:0] acc_rdata
@@ -102,6 +103,15 @@ module ical_reg_port (
       acc_write <= command_write;
       acc_addr  <= command_addr;
       acc_wdata <= command_wdata;
+    end
+  end
+
+  // The counter read select is decoded with the command, one copy for each
+  // byte of the counter, because acc_addr is read in the cycle it is loaded
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (request_new) begin
+      acc_counter_select <= {2{8'd1 << command_addr[2:0]}};
     end
   end
 

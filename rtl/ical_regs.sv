@@ -12,6 +12,7 @@ module ical_regs #(
   input  logic        acc_start,
   input  logic        acc_write,
   input  logic [11:0] acc_addr,
+  input  logic [15:0] acc_counter_select,
   input  logic [19:0] acc_wdata,
   output logic        acc_done,
   output logic [31:0] acc_rdata,
@@ -176,12 +177,21 @@ module ical_regs #(
   // Read data
   // --------------------------------------------------------------------------
 
+  logic [15:0] counter_value;
   logic [31:0] read_value;
+
+  always_comb begin
+    counter_value = '0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_value[7:0]  = counter_value[7:0]  | (counter[i][7:0]  & {8{acc_counter_select[i]}});
+      counter_value[15:8] = counter_value[15:8] | (counter[i][15:8] & {8{acc_counter_select[8+i]}});
+    end
+  end
 
   always_comb begin
     read_value = 32'd0;
     if (counter_hit) begin
-      read_value = {16'd0, counter[acc_addr[2:0]]};
+      read_value = {16'd0, counter_value};
     end else begin
       case (acc_addr)
         ADDR_ID           : read_value = ID_VALUE;
@@ -197,11 +207,11 @@ module ical_regs #(
     end
   end
 
+  // Table read data is zero outside table_done, and read_value is zero for a
+  // table address, so the two are merged without a select on table_done
   always_ff @(posedge clk) begin
-    if (table_done) begin
-      acc_rdata <= table_rdata;
-    end else if (acc_start) begin
-      acc_rdata <= read_value;
+    if (table_done | acc_start) begin
+      acc_rdata <= table_rdata | read_value;
     end
   end
 

@@ -14,8 +14,7 @@ module ical_tables (
   output logic [47:0] kernel_q,
   output logic [31:0] gain_q,
 
-  input  logic [4:0]  pw_index,
-  input  logic        pw_page,
+  input  logic [63:0] pw_select,
   output logic [11:0] pw_q,
 
   input  logic        host_req,
@@ -30,13 +29,29 @@ module ical_tables (
   // Host access decode
   // --------------------------------------------------------------------------
 
-  logic host_kernel;
-  logic host_gain;
-  logic host_width;
+  // The address is decoded on the request edge and held in flops, so that the
+  // register port's address flops drive no table logic. The address stays
+  // stable until the access is done.
+  logic        host_kernel;
+  logic        host_gain;
+  logic        host_width;
+  logic [7:0]  width_row;
+  logic [7:0]  width_column;
+  logic [63:0] width_select;
 
-  assign host_kernel = host_addr[10];
-  assign host_gain   = host_addr[9] & ~host_addr[10];
-  assign host_width  = ~host_addr[9] & ~host_addr[10];
+  always_ff @(posedge clk) begin
+    if (host_req) begin
+      host_kernel  <= host_addr[10];
+      host_gain    <= host_addr[9] & ~host_addr[10];
+      host_width   <= ~host_addr[9] & ~host_addr[10];
+      width_row    <= (~host_addr[9] & ~host_addr[10]) ? 8'd1 << host_addr[5:3] : 8'd0;
+      width_column <= 8'd1 << host_addr[2:0];
+    end
+  end
+
+  for (genvar i = 0; i < 64; i++) begin : g_width_select
+    assign width_select[i] = width_row[i / 8] & width_column[i % 8];
+  end
 
   // --------------------------------------------------------------------------
   // Access control
@@ -126,19 +141,21 @@ module ical_tables (
     end
   end
 
+  // A host SRAM access issues only without a pipeline read, so the address
+  // is selected by the host term and pipe_read drives the load enable alone
   always_ff @(posedge clk) begin
-    if (pipe_read) begin
-      kernel_addr <= {pipe_page, pipe_channel};
-    end else if (host_issue & host_kernel) begin
+    if (host_issue & host_kernel) begin
       kernel_addr <= host_addr[8:1];
+    end else if (pipe_read) begin
+      kernel_addr <= {pipe_page, pipe_channel};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pipe_read) begin
-      gain_addr <= {pipe_page, pipe_channel};
-    end else if (host_issue & host_gain) begin
+    if (host_issue & host_gain) begin
       gain_addr <= host_addr[7:0];
+    end else if (pipe_read) begin
+      gain_addr <= {pipe_page, pipe_channel};
     end
   end
 
@@ -146,9 +163,22 @@ module ical_tables (
   always_ff @(posedge clk_tables) begin
     if (host_pending & host_kernel) begin
       kernel_wdata <= {host_wdata[23:0], host_wdata[23:0]};
-      kernel_mask  <= {{24{host_addr[0]}}, {24{~host_addr[0]}}};
     end
   end
+
+  // One mask register for each 12 mask pins, kept apart in synthesis
+  logic [3:0] kernel_upper;
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_kernel_upper
+    (* keep *)
+    always_ff @(posedge clk_tables) begin
+      if (host_pending & host_kernel) begin
+        kernel_upper[copy] <= host_addr[0];
+      end
+    end
+  end
+
+  assign kernel_mask = {{12{kernel_upper[3]}}, {12{kernel_upper[2]}}, {12{~kernel_upper[1]}}, {12{~kernel_upper[0]}}};
 
   always_ff @(posedge clk_tables) begin
     if (host_pending & host_gain) begin
@@ -212,31 +242,104 @@ module ical_tables (
   // Pulse-width table
   // --------------------------------------------------------------------------
 
-  logic [11:0] width_table [64];
+  localparam int WIDTH_COPIES = 5;
 
-  always_ff @(posedge clk_tables or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
-      for (int i = 0; i < 64; i++) begin
-        width_table[i] <= 12'h800;
+  logic [11:0] width_table [64];
+  logic [WIDTH_COPIES-1:0][11:0] width_wdata;
+  logic        width_write;
+
+  // Write data is taken on the request edge in copies, each feeding a group
+  // of entries, because one register cannot drive all 64 of them
+  for (genvar copy = 0; copy < WIDTH_COPIES; copy++) begin : g_width_wdata
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (host_req) begin
+        width_wdata[copy] <= host_wdata[11:0];
       end
-    end else if (host_issue & host_width & host_write) begin
-      width_table[host_addr[5:0]] <= host_wdata[11:0];
     end
   end
 
-  assign pw_q = width_table[{pw_page, pw_index}];
+  assign width_write = host_issue & host_write;
+
+  for (genvar i = 0; i < 64; i++) begin : g_width
+    localparam int COPY = i * WIDTH_COPIES / 64;
+
+    always_ff @(posedge clk_tables or negedge cfg_rst_n) begin
+      if (!cfg_rst_n) begin
+        width_table[i] <= 12'h800;
+      end else if (width_write & width_select[i]) begin
+        width_table[i] <= width_wdata[COPY];
+      end
+    end
+  end
+
+  // Both reads are one-hot selects
+  logic [11:0] width_host_q;
+
+  always_comb begin
+    pw_q         = '0;
+    width_host_q = '0;
+    for (int i = 0; i < 64; i++) begin
+      pw_q         = pw_q | (width_table[i] & {12{pw_select[i]}});
+      width_host_q = width_host_q | (width_table[i] & {12{width_select[i]}});
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Host read data
   // --------------------------------------------------------------------------
 
-  always_comb begin
-    if (host_kernel) begin
-      host_rdata = {8'd0, host_addr[0] ? host_kernel_q[47:24] : host_kernel_q[23:0]};
-    end else if (host_gain) begin
-      host_rdata = host_gain_q;
+  // The sources are selected by flags that are set only while host_done is
+  // high, so host_rdata is zero in every other cycle. Each flag covers at most
+  // twelve bits.
+  logic [1:0] read_kernel_low;
+  logic [1:0] read_kernel_high;
+  logic [2:0] read_gain;
+  logic       read_width;
+
+  for (genvar slice = 0; slice < 2; slice++) begin : g_read_kernel
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_kernel_low[slice]  <= 1'b0;
+        read_kernel_high[slice] <= 1'b0;
+      end else begin
+        read_kernel_low[slice]  <= host_stage2 & host_kernel & ~host_addr[0];
+        read_kernel_high[slice] <= host_stage2 & host_kernel & host_addr[0];
+      end
+    end
+  end
+
+  for (genvar slice = 0; slice < 3; slice++) begin : g_read_gain
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_gain[slice] <= 1'b0;
+      end else begin
+        read_gain[slice] <= host_stage2 & host_gain;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_width <= 1'b0;
     end else begin
-      host_rdata = {20'd0, width_table[host_addr[5:0]]};
+      read_width <= host_stage2 & host_width;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      host_rdata[b] = read_gain[b / 12] & host_gain_q[b];
+      if (b < 24) begin
+        host_rdata[b] = host_rdata[b]
+                      | (read_kernel_low[b / 12] & host_kernel_q[b])
+                      | (read_kernel_high[b / 12] & host_kernel_q[b + 24]);
+      end
+      if (b < 12) begin
+        host_rdata[b] = host_rdata[b] | (read_width & width_host_q[b]);
+      end
     end
   end
 

@@ -7,11 +7,11 @@ module ical_write_buffer (
   input  logic        rst_n,
 
   input  logic        push,
-  input  logic [36:0] push_word,
+  input  logic [73:0] push_word,
   input  logic [5:0]  push_bank,
-  input  logic [7:0]  push_addr,
+  input  logic [15:0] push_addr,
 
-  input  logic [5:0]  busy_ahead,
+  input  logic [17:0] busy_ahead,
   output logic        full,
   output logic [4:0]  level,
 
@@ -22,15 +22,22 @@ module ical_write_buffer (
 );
 
   localparam int ENTRIES = 16;
+  localparam int HALF    = ENTRIES / 2;
 
   // --------------------------------------------------------------------------
   // Entries
   // --------------------------------------------------------------------------
 
-  logic [ENTRIES-1:0] entry_valid;
-  logic [36:0]        entry_word [ENTRIES];
-  logic [5:0]         entry_bank [ENTRIES];
-  logic [7:0]         entry_addr [ENTRIES];
+  logic [ENTRIES-1:0]      entry_valid;
+  logic [36:0]             entry_word [ENTRIES];
+  logic [ENTRIES-1:0][5:0] entry_bank;
+  logic [7:0]              entry_addr [ENTRIES];
+
+  // Copies of the valid flags and banks for the older-entry map, which reads
+  // every other entry. Entries of the upper half read the upper copies.
+  logic [ENTRIES-1:0]      valid_lower;
+  logic [ENTRIES-1:0]      valid_upper;
+  logic [ENTRIES-1:0][5:0] bank_upper;
 
   // entry_order[i][j], for i < j only, is set when entry i was written first
   logic [ENTRIES-1:0] entry_order [ENTRIES];
@@ -91,17 +98,30 @@ module ical_write_buffer (
   logic [5:0]         older_eligible [ENTRIES];
   logic [ENTRIES-1:0] several_banks;
 
+  logic [5:0]         busy [ENTRIES];
+
+  // Each third of the entries reads its own copy of the busy banks
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_busy
+    assign busy[i] = busy_ahead[(i * 3 / ENTRIES) * 6 +: 6];
+  end
+
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
+    for (int i = 0; i < HALF; i++) begin
       older_in_bank[i] = '0;
       for (int j = 0; j < ENTRIES; j++) begin
-        older_in_bank[i] = older_in_bank[i] | (entry_bank[j] & {6{entry_valid[j] & older[j][i]}});
+        older_in_bank[i] = older_in_bank[i] | (entry_bank[j] & {6{valid_lower[j] & older[j][i]}});
+      end
+    end
+    for (int i = HALF; i < ENTRIES; i++) begin
+      older_in_bank[i] = '0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        older_in_bank[i] = older_in_bank[i] | (bank_upper[j] & {6{valid_upper[j] & older[j][i]}});
       end
     end
 
     for (int i = 0; i < ENTRIES; i++) begin
-      eligible[i]       = entry_valid[i] & |(entry_bank[i] & ~busy_ahead);
-      older_eligible[i] = older_in_bank[i] & ~busy_ahead;
+      eligible[i]       = entry_valid[i] & |(entry_bank[i] & ~busy[i]);
+      older_eligible[i] = older_in_bank[i] & ~busy[i];
       several_banks[i]  = 1'b0;
       for (int b = 0; b < 6; b++) begin
         for (int c = 0; c < 6; c++) begin
@@ -183,22 +203,46 @@ module ical_write_buffer (
     end
   end
 
+  logic [ENTRIES-1:0] valid_next;
+
+  assign valid_next = (entry_valid & ~first_pick & ~second_pick) | allocate;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid <= '0;
-      level       <= '0;
+      level <= '0;
     end else begin
-      entry_valid <= (entry_valid & ~first_pick & ~second_pick) | allocate;
-      level       <= occupied;
+      level <= occupied;
     end
   end
 
+  // Keep holds the copies apart in synthesis
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      valid_lower <= '0;
+      valid_upper <= '0;
+    end else begin
+      entry_valid <= valid_next;
+      valid_lower <= valid_next;
+      valid_upper <= valid_next;
+    end
+  end
+
+  // Each half of the entries loads its own copy of the beat word and address
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     always_ff @(posedge clk) begin
       if (allocate[i]) begin
-        entry_word[i] <= push_word;
+        entry_word[i] <= push_word[(i / HALF) * 37 +: 37];
+        entry_addr[i] <= push_addr[(i / HALF) * 8 +: 8];
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (allocate[i]) begin
         entry_bank[i] <= push_bank;
-        entry_addr[i] <= push_addr;
+        bank_upper[i] <= push_bank;
       end
     end
   end
