@@ -18,20 +18,22 @@ at the south-east corner, and the TopMetal1 supply stripes.
 ## Targets and results
 
 The design is **not signed off**. The full `signoff run` has not yet run on a
-routed database, and the fanout target is missed. The figures below come
-from the RTL of commit `b0b170d` (REACH 1), the flow of commit `3e99a54` and
-the scripts of commit `6f5434e`; each names its run record under `runs/` or
-the check that printed it.
+routed database, and the fanout target is still missed by one flop. The
+routed figures (run 003) come from the RTL of commit `b0b170d` (REACH 1) with
+the flow of commit `3e99a54`; the fanout and placement figures of run 004
+come from the RTL of commit `e1c356b`, which adds registered copies and has
+not been routed yet. Each figure names its run record under `runs/` or the
+check that printed it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Column throughput (`FIGURE column_cycles`) | at most 385 cycles | 384 | bench, workload run |
 | Latency, frame-store read to output | one value, at most 20 | 16 for all 5,376 returns | `make measure-latency` |
 | Setup, slow corner, 7.27 ns | WNS ≥ 0 at sign-off | **−0.490 ns** after detailed route (flow's extraction); +0.033 ns after the clock tree | run 003 |
-| Placed setup WNS, ideal clocks | no worse than −0.36 ns | −0.121 ns | run 002 |
+| Placed setup WNS, ideal clocks | no worse than −0.36 ns | −0.187 ns (−0.121 ns before the copies) | runs 004, 002 |
 | Hold, fast corner | WNS ≥ 0 at sign-off | **−0.108 ns** after detailed route; +0.040 ns at global route | run 003 |
 | Hold-buffer area | under 8% of cell area | 1.02% (476 cells) | run 003, `make measure-hold` |
-| Fanout per flop through buffer trees | at most 16 | **615** (`u_gather.iss_word[31]`) | `make measure-fanout` |
+| Fanout per flop through buffer trees | at most 16 | **25** (`u_input.beat_valid`, 1 of 6,263); 615 before the copies | run 004, `make measure-fanout` |
 | Idle power ratio | at most 15% | 10.5% (estimate: typical corner, placement parasitics) | `make measure-idle-power` on the global-route database |
 | Start utilization | 54% | 54.0% | run 002, `make measure-utilization` |
 | Cells as placed | about 32,000 (ceiling 64,000) | 42,608 at placement, 44,485 at global route | runs 001 to 003 |
@@ -100,10 +102,12 @@ Closed:
 - project scripts for latency, four-state simulation, fanout, hold-buffer
   area, utilization, idle power and scan shift, each seen to fail on a bad
   input (`make measure-cases`)
+- registered copies for 190 of the 191 flops over 16 loads (run 004)
 
 Open:
-- fanout: registered copies for the pulse-width table's index and the
-  register port's address and write data (listed in `signoff/pending`)
+- fanout: one flop left over 16 loads, `u_input.beat_valid` (listed in
+  `signoff/pending`)
+- clock tree and routing of the registered-copy RTL (commit `e1c356b`)
 - timing after detailed routing (setup −0.490 ns, hold −0.108 ns in the
   flow's own extraction), one antenna net, slew on two clock-gate enables and
   one SRAM pin, and one fanout of 22 against the kit's 8 (run 003)
