@@ -20,6 +20,7 @@ slow corner for setup and the fast corner for hold, in the functional mode.
    003   b0b170d  clock tree    +0.033    0.000         +0.027      —         —      757,487      ``003_clock_tree_and_route.rst``
    003   b0b170d  global route  −0.010    −0.015        +0.040      0         —      758,528      ``003_clock_tree_and_route.rst``
    003   b0b170d  detail route  −0.490    −19.769       −0.108      —         0      758,528      ``003_clock_tree_and_route.rst``
+   005   b0b170d  sign-off      −0.914    —             −0.122      —         —      758,528      ``005_first_signoff_timing.rst``
    004   e1c356b  placement     −0.187    −0.313        −0.215      —         —      706,418      ``004_fanout_copies.rst``
    ====  =======  ============  ========  ============  ==========  ========  =====  ===========  =================================
 

@@ -29,9 +29,9 @@ check that printed it.
 |---|---|---|---|
 | Column throughput (`FIGURE column_cycles`) | at most 385 cycles | 384 | bench, workload run |
 | Latency, frame-store read to output | one value, at most 20 | 16 for all 5,376 returns | `make measure-latency` |
-| Setup, slow corner, 7.27 ns | WNS ≥ 0 at sign-off | **−0.490 ns** after detailed route (flow's extraction); +0.033 ns after the clock tree | run 003 |
+| Setup, slow corner, 7.27 ns | WNS ≥ 0 at sign-off | **−0.914 ns** in the sign-off run's extraction; −0.490 ns in the flow's | runs 005, 003 |
 | Placed setup WNS, ideal clocks | no worse than −0.36 ns | −0.187 ns (−0.121 ns before the copies) | runs 004, 002 |
-| Hold, fast corner | WNS ≥ 0 at sign-off | **−0.108 ns** after detailed route; +0.040 ns at global route | run 003 |
+| Hold, both corners, both modes | WNS ≥ 0 at sign-off | **−0.122 ns** functional, **−1.488 ns** shift, in the sign-off run | run 005 |
 | Hold-buffer area | under 8% of cell area | 1.02% (476 cells) | run 003, `make measure-hold` |
 | Fanout per flop through buffer trees | at most 16 | **25** (`u_input.beat_valid`, 1 of 6,263); 615 before the copies | run 004, `make measure-fanout` |
 | Idle power ratio | at most 15% | 10.5% (estimate: typical corner, placement parasitics) | `make measure-idle-power` on the global-route database |
@@ -111,6 +111,7 @@ Open:
 - timing after detailed routing (setup −0.490 ns, hold −0.108 ns in the
   flow's own extraction), one antenna net, slew on two clock-gate enables and
   one SRAM pin, and one fanout of 22 against the kit's 8 (run 003)
-- the GDS and the first full `signoff run` in both modes; `make signoff`
+- a routed repair stage for setup and hold in both modes (run 005), then
+  the full `signoff run` to its verdict; `make signoff`
 - hand-off views (abstract LEF, Liberty, netlist, SPEF, SDC)
 - RTL freeze, which waits for the fanout change
