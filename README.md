@@ -17,8 +17,10 @@ at the south-east corner, and the TopMetal1 supply stripes.
 
 ## Targets and results
 
-The design is **not signed off**. The full `signoff run` has not yet run on a
-routed database, and the fanout target is still missed by one flop. The
+The design is **not signed off**. The first full `signoff run` on the routed
+layout ended in SIGNOFF FAIL (run 005: 23 checks passed, DRC clean, IR drop
+0.08%; slack, electrical, antenna, lvs, structure, rtl and record failed), and
+the fanout target is still missed by one flop. The
 routed figures (run 003) come from the RTL of commit `b0b170d` (REACH 1) with
 the flow of commit `3e99a54`; the fanout and placement figures of run 004
 come from the RTL of commit `e1c356b`, which adds registered copies and has
@@ -38,7 +40,7 @@ check that printed it.
 | Start utilization | 54% | 54.0% | run 002, `make measure-utilization` |
 | Cells as placed | about 32,000 (ceiling 64,000) | 42,608 at placement, 44,485 at global route | runs 001 to 003 |
 | Scan | eight balanced chains | 8 chains of 676 and 677 flops; shift simulation passes | run 002, `make measure-scan` |
-| Static IR drop | 3% per rail | not measured yet | — |
+| Static IR drop | 3% per rail | 0.08% | run 005 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench, CI |
 | Coverage | 90% lines and branches | 100% lines, 99.2% branches | bench, CI |
 
