@@ -9,6 +9,8 @@ module ical_column_tracker #(
   input  logic        rst_n,
 
   input  logic        beat_valid,
+  // Copies of beat_valid: bit 0 clears quiet[9:0], bit 1 quiet[19:10]
+  input  logic [1:0]  quiet_clear,
   input  logic [6:0]  beat_channel,
   input  logic [1:0]  beat_echo,
   input  logic        beat_column,
@@ -100,6 +102,7 @@ module ical_column_tracker #(
   logic [1:0] held_now;
   logic       timeout;
   logic [20:0] quiet_next;
+  logic [19:0] quiet_step;
 
   assign flush_due   = flush_active & (flush_count == 9'd0);
   assign virtual_due = flush_due & (flush_phase != 2'd3);
@@ -107,6 +110,7 @@ module ical_column_tracker #(
   assign flushing    = flush_active & ~flush_end;
   assign held_now    = flush_end ? 2'd0 : held;
   assign quiet_next  = {1'b0, quiet} + 21'd1;
+  assign quiet_step  = (quiet != QUIET_MAX) ? quiet_next[19:0] : quiet;
   assign timeout     = ~beat_valid & (held != 2'd0) & ~flush_active & (quiet_next >= {1'b0, flush_limit});
 
   // --------------------------------------------------------------------------
@@ -279,11 +283,9 @@ module ical_column_tracker #(
         period <= period + 9'd1;
       end
 
-      if (beat_valid) begin
-        quiet <= '0;
-      end else if (quiet != QUIET_MAX) begin
-        quiet <= quiet + 20'd1;
-      end
+      // quiet_clear holds beat_valid in two copies, one for each half
+      quiet[9:0]   <= quiet_clear[0] ? 10'd0 : quiet_step[9:0];
+      quiet[19:10] <= quiet_clear[1] ? 10'd0 : quiet_step[19:10];
 
       flush_limit <= (flush_time < MIN_FLUSH) ? MIN_FLUSH : flush_time;
 

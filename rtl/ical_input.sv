@@ -52,6 +52,7 @@ module ical_input #(
   // --------------------------------------------------------------------------
 
   logic             beat_valid;
+  logic [1:0]       quiet_clear;
   logic [48:37]     beat;
   logic [1:0][43:0] store_beat;
 
@@ -60,6 +61,20 @@ module ical_input #(
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= in_valid;
+    end
+  end
+
+  // Two copies of the valid register clear the column tracker's quiet
+  // counter, ten bits each, so that no copy drives more than 16 loads. Keep
+  // holds them apart from beat_valid in synthesis.
+  for (genvar copy = 0; copy < 2; copy++) begin : g_quiet_clear
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        quiet_clear[copy] <= 1'b0;
+      end else begin
+        quiet_clear[copy] <= in_valid;
+      end
     end
   end
 
@@ -106,6 +121,7 @@ module ical_input #(
     .clk              (clk),
     .rst_n            (rst_n),
     .beat_valid       (beat_valid),
+    .quiet_clear      (quiet_clear),
     .beat_channel     (beat[43:37]),
     .beat_echo        (beat[45:44]),
     .beat_column      (beat[46]),
