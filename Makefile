@@ -18,8 +18,8 @@ FLOW_COMMON := flow/setup.tcl flow/open.tcl
 SDC_FILES   := constraints/func.sdc constraints/shift.sdc
 
 .PHONY: synth scan floorplan place check-floorplan check-floorplan-case clean-flow
-.PHONY: cts global-route route final gds
-.PHONY: check test test-model test-cases test-function early
+.PHONY: cts global-route route eco final gds views
+.PHONY: check test test-model test-cases test-function early signoff
 .DELETE_ON_ERROR:
 
 # ------------------------------------------------------------------------------
@@ -55,21 +55,53 @@ $(BUILD)/4_gate.ok: flow/gate.tcl flow/gate_layout.tcl $(FLOW_COMMON) $(SDC_FILE
 cts: $(BUILD)/5_cts.odb
 global-route: $(BUILD)/6_1_global_route.odb
 route: $(BUILD)/6_2_route.odb
+eco: $(BUILD)/6_4_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
-$(BUILD)/5_cts.odb: flow/cts.tcl flow/report.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/4_gate.ok
+$(BUILD)/5_cts.odb: flow/cts.tcl flow/shift_hold.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/4_gate.ok
 	$(OPENROAD) -log $(LOGS)/5_cts.log flow/cts.tcl
+	SHIFT_IN=$(BUILD)/5_2_cts_func.odb SHIFT_OUT=$@ SHIFT_TAG=5_cts \
+	  $(OPENROAD) -log $(LOGS)/5_cts_shift.log flow/shift_hold.tcl
 
 $(BUILD)/6_1_global_route.odb: flow/global_route.tcl flow/report.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/5_cts.odb
 	$(OPENROAD) -log $(LOGS)/6_1_global_route.log flow/global_route.tcl
 
-$(BUILD)/6_2_route.odb: flow/detail_route.tcl $(FLOW_COMMON) $(BUILD)/6_1_global_route.odb
+$(BUILD)/6_2_route.odb: flow/detail_route.tcl flow/route_common.tcl $(FLOW_COMMON) $(BUILD)/6_1_global_route.odb
 	$(OPENROAD) -log $(LOGS)/6_2_route.log flow/detail_route.tcl
 
+# Timing repair on the routed database: a functional round, then shift hold
+ECO_SCRIPTS := flow/eco.tcl flow/extract.tcl flow/extract_stage.tcl flow/route_common.tcl flow/report.tcl
+
+$(BUILD)/6_3_eco.odb: $(ECO_SCRIPTS) $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/6_2_route.odb
+	EXTRACT_IN=$(BUILD)/6_2_route.odb EXTRACT_PREFIX=$(BUILD)/6_3_eco_input \
+	  $(OPENROAD) -log $(LOGS)/6_3_eco_extract.log flow/extract_stage.tcl
+	ECO_IN=$(BUILD)/6_2_route.odb ECO_OUT=$@ ECO_MODE=func ECO_TAG=6_3_eco \
+	  $(OPENROAD) -log $(LOGS)/6_3_eco.log flow/eco.tcl
+
+$(BUILD)/6_4_eco.odb: $(ECO_SCRIPTS) $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/6_3_eco.odb
+	EXTRACT_IN=$(BUILD)/6_3_eco.odb EXTRACT_PREFIX=$(BUILD)/6_4_eco_input \
+	  $(OPENROAD) -log $(LOGS)/6_4_eco_extract.log flow/extract_stage.tcl
+	ECO_IN=$(BUILD)/6_3_eco.odb ECO_OUT=$@ ECO_MODE=shift ECO_TAG=6_4_eco \
+	  $(OPENROAD) -log $(LOGS)/6_4_eco.log flow/eco.tcl
+
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
-$(BUILD)/6_final.odb: flow/finish.tcl flow/report.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/6_2_route.odb
+$(BUILD)/6_final.odb: flow/finish.tcl flow/extract.tcl flow/report.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/6_4_eco.odb
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl
+
+# Hand-off views: abstract, timing model at each corner, netlist, parasitics
+# and constraints, under $(BUILD)/views
+views: $(BUILD)/views/$(DESIGN).lef
+
+$(BUILD)/views/$(DESIGN).lef: flow/views.tcl $(FLOW_COMMON) flow/extract.tcl constraints/func.sdc $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/views
+	VIEW=slow $(OPENROAD) -log $(LOGS)/views_slow.log flow/views.tcl
+	VIEW=fast $(OPENROAD) -log $(LOGS)/views_fast.log flow/views.tcl
+	cp $(BUILD)/6_final.v $(BUILD)/views/$(DESIGN).v
+	cp $(BUILD)/6_final_slow.spef $(BUILD)/views/$(DESIGN)_slow.spef
+	cp $(BUILD)/6_final_fast.spef $(BUILD)/views/$(DESIGN)_fast.spef
+	cp constraints/func.sdc $(BUILD)/views/$(DESIGN).sdc
+	VIEW=lef $(OPENROAD) -log $(LOGS)/views_lef.log flow/views.tcl
 
 # ------------------------------------------------------------------------------
 # Layout stream
@@ -119,6 +151,7 @@ clean-flow:
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_CORES  ?= 6
+SIGNOFF_OUT    ?= build/signoff/full
 
 test-model:
 	python3 model/test_model.py
@@ -140,6 +173,14 @@ early: $(BUILD)/4_gate.ok
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb --out build/signoff/early
 
 check: test place check-floorplan check-floorplan-case early
+
+# The whole build to GDS, the project's scripts on the final layout, each
+# seen to fail on its bad input, and the sign-off run with its record
+SIGNOFF_MEASURE := FANOUT_DB=$(BUILD)/6_final.odb SCAN_DB=$(BUILD)/6_final.odb
+
+signoff: $(BUILD)/6_final.gds
+	$(MAKE) $(SIGNOFF_MEASURE) measure measure-cases
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)
 
 # ------------------------------------------------------------------------------
 # Target measurements

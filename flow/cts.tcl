@@ -100,6 +100,140 @@ write_db $build/5_1_clock_tree.odb
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Insertion delay at the root gates and the register clock
+# ------------------------------------------------------------------------------
+
+# The tree builder matches the root gates' branches to the free registers
+# with its own delay estimate, and leaves the root-gated registers about
+# 0.3 ns ahead of the rest. Buffers ahead of each root gate's clock pin close
+# that lag. The register port's clock (cfg_clk) has a short tree of its own;
+# in shift mode the tester drives both clocks in phase, so its root gets
+# buffers until its registers' mean arrival meets that of clk. In functional
+# mode the two clocks are asynchronous and the port budgets count from each
+# clock's own mean arrival, so the added latency costs no path there.
+set delay_cell sg13g2_buf_8
+
+# Register instances below a clock net, through buffers and clock gates
+proc tree_registers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *lgcp* $master]} {
+        set output [$inst findITerm GCLK]
+      } elseif {[string match sg13g2_buf_* $master]} {
+        set output [$inst findITerm X]
+      } else {
+        # Database names escape brackets; timing names do not
+        lappend found [string map {\\ {}} [$inst getName]]
+        continue
+      }
+      if {[$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Register clock arrivals at the slow corner: {instance ns}
+proc register_arrivals {clock} {
+  estimate_parasitics -placement
+  set found {}
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $all $clock]} {
+    error "no register arrival found for $clock"
+  }
+  dict for {pin corners} [dict get $all $clock] {
+    dict set found [string map {\\ {}} [sta::get_full_name [$pin instance]]] \
+      [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return $found
+}
+
+proc mean_of {arrivals names} {
+  set times [lmap name $names {
+    if {![dict exists $arrivals $name]} continue
+    dict get $arrivals $name
+  }]
+  if {![llength $times]} {
+    error "no register in the group"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Buffers in front of the given load pins, nearest to the first
+proc insert_delay {count pins prefix} {
+  global block dbu delay_cell
+  set first [lindex $pins 0]
+  set iterm [[$block findInst [file dirname $first]] findITerm [file tail $first]]
+  lassign [$iterm getAvgXY] found x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  for {set i 0} {$i < $count} {incr i} {
+    set name ${prefix}_[incr ::delay_index]
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pins] -location $location \
+      -buffer_name $name -net_name ${name}_net
+    # The tool may add a suffix to the name, so the new buffer is found as
+    # the driver of the first load
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    if {[[$buffer getMaster] getName] ne $delay_cell} {
+      error "no delay buffer found ahead of $first"
+    }
+    set iterm [$buffer findITerm A]
+    set pins [list [$buffer getName]/A]
+  }
+}
+set ::delay_index 0
+
+set gated {}
+foreach gate $root_gates {
+  dict set gated $gate [tree_registers [[[$block findInst $gate] findITerm GCLK] getNet]]
+}
+set behind_gate {}
+dict for {gate names} $gated {
+  foreach name $names {
+    dict set behind_gate $name $gate
+  }
+}
+set arrivals [register_arrivals clk]
+set free [lmap name [dict keys $arrivals] {
+  if {[dict exists $behind_gate $name]} continue
+  set name
+}]
+
+set delay_lines {}
+foreach gate $root_gates {
+  for {set round 0} {$round < 4} {incr round} {
+    set arrivals [register_arrivals clk]
+    set lag [expr {[mean_of $arrivals $free] - [mean_of $arrivals [dict get $gated $gate]]}]
+    lappend delay_lines [format "%-28s lags the free registers by %6.3f ns" $gate $lag]
+    if {$lag < 0.06} break
+    # About 0.1 ns a buffer at the slow corner; measured again each round
+    insert_delay [expr {max(1, int(round($lag / 0.1)))}] [list $gate/CLK] root_delay
+  }
+}
+
+set clk_mean [mean_of [register_arrivals clk] $free]
+for {set round 0} {$round < 4} {incr round} {
+  set cfg_arrivals [register_arrivals cfg_clk]
+  set lag [expr {$clk_mean - [mean_of $cfg_arrivals [dict keys $cfg_arrivals]]}]
+  lappend delay_lines [format "%-28s lags clk by %6.3f ns" cfg_clk $lag]
+  if {$lag < 0.06} break
+  set port_net [[$block findBTerm cfg_clk] getNet]
+  set loads [lmap iterm [$port_net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  insert_delay [expr {max(1, int(round($lag / 0.1)))}] $loads cfg_clk_delay
+}
+detailed_placement
+set handle [open $reports/clock_insertion.rpt w]
+puts $handle [join $delay_lines \n]
+close $handle
+puts [join $delay_lines \n]
+
+# ------------------------------------------------------------------------------
 # SRAM clock taps
 # ------------------------------------------------------------------------------
 
@@ -201,15 +335,17 @@ write_summary 5_cts_tree
 # Timing repair
 # ------------------------------------------------------------------------------
 
-# Setup keeps some margin, because global routing reads it worse
-repair_timing -setup -setup_margin 0.10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+# Setup keeps some margin, because routing detours lengthen the wires that
+# the estimate gives. Hold keeps a margin too, since 0.05 ns here left misses
+# of up to 0.12 ns on the extracted layout.
+repair_timing -setup -setup_margin 0.20 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
 global_connect
 
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-write_db $build/5_cts.odb
+write_db $build/5_2_cts_func.odb
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -4,7 +4,8 @@
 
 source flow/open.tcl
 source flow/report.tcl
-open_stage $build/6_2_route.odb
+source flow/extract.tcl
+open_stage $build/6_4_eco.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -29,10 +30,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+read_extracted_parasitics $build/6_final
 
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc

@@ -16,11 +16,48 @@ proc read_libraries {} {
   }
 }
 
+# Sign-off extracts the routed layout once and reads it with the capacitance
+# scaled per corner: by 1.12 at slow and by 0.88 at fast. The platform's wire
+# estimates are set at each corner with the same scale, so that repair before
+# routing sees the wire delays that sign-off will.
+set corner_cap_scale {slow 1.12 fast 0.88}
+
+proc scale_capacitance {command args} {
+  global corner_cap_scale
+  dict for {corner scale} $corner_cap_scale {
+    set scaled {}
+    for {set i 0} {$i < [llength $args]} {incr i} {
+      set word [lindex $args $i]
+      lappend scaled $word
+      if {$word eq "-capacitance"} {
+        incr i
+        lappend scaled [expr {[lindex $args $i] * $scale}]
+      }
+    }
+    $command -corner $corner {*}$scaled
+  }
+}
+
+proc read_wire_rc {file} {
+  rename ::set_layer_rc ::kit_set_layer_rc
+  rename ::set_wire_rc ::kit_set_wire_rc
+  proc ::set_layer_rc {args} { scale_capacitance ::kit_set_layer_rc {*}$args }
+  proc ::set_wire_rc {args} { scale_capacitance ::kit_set_wire_rc {*}$args }
+  set failed [catch {source $file} message]
+  rename ::set_layer_rc {}
+  rename ::set_wire_rc {}
+  rename ::kit_set_layer_rc ::set_layer_rc
+  rename ::kit_set_wire_rc ::set_wire_rc
+  if {$failed} {
+    error "$file: $message"
+  }
+}
+
 proc open_stage {database} {
   global platform
   read_db $database
   read_libraries
-  source $platform/setRC.tcl
+  read_wire_rc $platform/setRC.tcl
 }
 
 proc placed_areas {block} {
@@ -81,4 +118,17 @@ proc read_constraints {file} {
   if {$failed} {
     error "$file: $message"
   }
+}
+
+# One corner alone, for the hand-off timing views: with several corners
+# loaded, a written view can mix their delays
+proc open_corner {database corner} {
+  global corners platform corner_cap_scale
+  read_db $database
+  define_corners $corner
+  foreach lib [corner_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+  set corner_cap_scale [dict create $corner [dict get $corner_cap_scale $corner]]
+  read_wire_rc $platform/setRC.tcl
 }

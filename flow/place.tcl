@@ -39,8 +39,9 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 
 # Synthesis leaves weak single-drive fanout trees on the long paths, which
-# sizing recovers; the clock tree and later stages repair hold
-repair_timing -setup -setup_margin 0.05 -max_passes 200 -repair_tns 100
+# sizing recovers. The margin stands for routing detours, which the estimate
+# leaves out; the clock tree and later stages repair hold
+repair_timing -setup -setup_margin 0.20 -max_passes 200 -repair_tns 100
 global_connect
 
 # ------------------------------------------------------------------------------

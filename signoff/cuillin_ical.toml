@@ -39,6 +39,30 @@ stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in open"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches, one where a scan chain passes from one clock domain to the other; transparent low, they hold the last bit of the earlier domain for half a cycle"
+
+[[allow]]
+what   = "constant_output"
+names  = ["out_data[31]"]
+reason = "sign bit of the reflectivity, a positive binary16 (interface, section 3)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["out_data[45]", "out_data[46]", "out_data[47]", "out_data[48]", "out_data[49]", "out_data[50]", "out_data[51]", "out_data[52]", "out_data[53]", "out_data[54]", "out_data[55]", "out_data[56]", "out_data[57]", "out_data[58]", "out_data[59]", "out_data[60]", "out_data[61]", "out_data[62]", "out_data[63]"]
+reason = "bits 63:45 of the output beat are zero (interface, section 3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["in_data[49]", "in_data[50]", "in_data[51]", "in_data[52]", "in_data[53]", "in_data[54]", "in_data[55]", "in_data[56]", "in_data[57]", "in_data[58]", "in_data[59]", "in_data[60]", "in_data[61]", "in_data[62]", "in_data[63]"]
+reason = "bits 63:49 of the input beat are reserved and ignored (interface, section 2)"
+
+# ------------------------------------------------------------------------------
 # Clock-domain crossings
 # ------------------------------------------------------------------------------
 

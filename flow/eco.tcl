@@ -1,0 +1,119 @@
+# ==============================================================================
+# eco.tcl    Timing repair on the routed database, one mode a round
+# ==============================================================================
+
+# A round reads the extracted parasitics as sign-off scales them (written by
+# extract_stage.tcl from the same database), repairs in
+# one mode, legalizes only the new and resized cells, and routes again only
+# the nets whose pins changed or moved. One session keeps one set of
+# constraints, so each mode is a round of its own.
+#
+#   ECO_IN    routed database to read     ECO_OUT   database to write
+#   ECO_MODE  func or shift               ECO_TAG   name of the reports
+
+source flow/open.tcl
+source flow/report.tcl
+source flow/extract.tcl
+open_stage $::env(ECO_IN)
+set block [ord::get_db_block]
+set mode  $::env(ECO_MODE)
+set tag   $::env(ECO_TAG)
+
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+read_scaled_spef $build/${tag}_input
+
+set ::clock_tree_built 1
+read_constraints constraints/$mode.sdc
+write_summary ${tag}_before
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# The state before repair, so that changed cells are found afterwards
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+    [$inst getPlacementStatus]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Nets that the repair creates carry no parasitics until they are routed, so
+# the setup margin allows for their wires
+if {$mode eq "func"} {
+  repair_design -slew_margin 0 -cap_margin 0
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+}
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# Only new and resized cells move; the others are held where they are routed
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] ne "LOCKED" && [$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or moved are routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+source flow/route_common.tcl
+if {[dict size $touched]} {
+  route_with_fill $reports/${tag}_drc.rpt
+} else {
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+}
+check_antennas -report_file $reports/${tag}_antennas.rpt
+write_db $::env(ECO_OUT)
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+read_extracted_parasitics $build/${tag}_output
+write_summary ${tag}
+write_timing_reports ${tag}
+set handle [open $reports/${tag}.rpt a]
+puts $handle [format "%-28s %10d" "nets routed again" [dict size $touched]]
+close $handle
