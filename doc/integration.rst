@@ -67,5 +67,13 @@ crossing.
 
 The hand-off views are the GDS, an abstract LEF, Liberty timing models at the
 slow and fast corners, the scan-inserted netlist, the parasitics and the
-block constraints. They are built by the flow and not committed. Their build
-targets join the Makefile with the routed flow.
+block constraints. ``make views`` builds them from the final layout under
+``build/flow/views/``; they are not committed. Each timing model is written
+in an OpenROAD session that loads its corner alone, from the functional
+constraints and the extraction scaled as sign-off scales it (capacitance
+times 1.12 at slow, 0.88 at fast). The models count the constraints' input
+driver (``sg13g2_buf_4``) into the input arcs.
+
+The clock insertion delay is about 2.6 ns at the slow corner and 1.2 ns at
+the fast corner for both clocks (the final figures are in the run records).
+An SoC tree that feeds the block's clock ports should allow for it.

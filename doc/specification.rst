@@ -531,3 +531,14 @@ the Metal5 where it crosses.
 register-level gates below them. The SRAM clock pins are driven ahead of
 the registers that launch their inputs, which gives the SRAM inputs their
 hold margin at both corners (review finding R6).
+
+The tree builder balances the root gates' branches against the free
+registers by its own estimate. After the tree, buffers ahead of each root
+gate's clock pin bring the mean arrival of its registers to that of the free
+registers, within one buffer delay (about 0.1 ns at the slow corner). The
+``cfg_clk`` tree is short; its root gets buffers until the mean arrival of
+its registers meets that of ``clk``, because the shift mode times the two
+clocks in phase (section 5.4). In the functional mode the two clocks are
+asynchronous and each port budget counts from its own clock's mean arrival,
+so this latency costs no path. The flow writes the buffers it added to
+``reports/clock_insertion.rpt``.

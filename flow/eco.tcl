@@ -98,8 +98,9 @@ global_route -end_incremental -congestion_report_file $reports/${tag}_congestion
 # ------------------------------------------------------------------------------
 
 source flow/route_common.tcl
+# One antenna round here, since each round routes the whole block again
 if {[dict size $touched]} {
-  route_with_fill $reports/${tag}_drc.rpt
+  route_with_fill $reports/${tag}_drc.rpt 1
 } else {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
