@@ -22,9 +22,18 @@ slow corner for setup and the fast corner for hold, in the functional mode.
    003   b0b170d  detail route  −0.490    −19.769       −0.108      —         0      758,528      ``003_clock_tree_and_route.rst``
    005   b0b170d  sign-off      −0.914    —             −0.122      —         —      758,528      ``005_first_signoff_timing.rst``
    004   e1c356b  placement     −0.187    −0.313        −0.215      —         —      706,418      ``004_fanout_copies.rst``
+   006   24d6529  placement     −0.286    −0.286        —           —         —      711,319      ``006_frozen_rtl_to_gds.rst``
+   006   24d6529  clock tree    −0.502    −19.625       +0.036      —         —      802,377      ``006_frozen_rtl_to_gds.rst``
+   006   24d6529  global route  −0.138    −1.142        +0.050      0         —      805,125      ``006_frozen_rtl_to_gds.rst``
+   006   24d6529  detail route  −2.471    −61.789       −0.008      —         0      805,125      ``006_frozen_rtl_to_gds.rst``
+   006   24d6529  ECO, final    −2.540    −16.084       +0.050      —         0      807,526      ``006_frozen_rtl_to_gds.rst``
+   006   24d6529  sign-off      −2.540    −16.08        met         —         0      807,526      ``006_frozen_rtl_to_gds.rst``
    ====  =======  ============  ========  ============  ==========  ========  =====  ===========  =================================
 
 Area is the standard-cell area without the macros. Run 002's first row is
 without timing repair, its second with it. Hold at placement is with ideal
 clocks; from run 003 on, clocks are propagated. Run 003's detailed route is
-the flow's own extraction, before sign-off.
+the flow's own extraction, before sign-off. From run 006 on, every stage
+estimates or extracts wires with sign-off's capacitance scale (1.12 at slow,
+0.88 at fast); run 006's detailed route is its extraction before the ECO
+rounds.

@@ -9,40 +9,45 @@ reflectivity. It is one flat block, `cuillin_ical`, in IHP SG13G2 at
 137.5 MHz (7.27 ns at the slow corner), with eight SRAM macros of the kit and
 a 50 MHz configuration port.
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout](runs/layout_routed.png)
 
-The picture is the placed database of run 002: the south and north SRAM
-strips, the turned kernel SRAM at the north-west corner, the turned gain SRAM
-at the south-east corner, and the TopMetal1 supply stripes.
+The picture is the final layout of run 006 (`build/flow/6_final.def`): the
+north and south SRAM strips of the frame store, the turned kernel SRAM at
+the north-west corner, the turned gain SRAM at the south-east corner, and
+the standard cells between them, routed on Metal1 to Metal5.
 
 ## Targets and results
 
-The design is **not signed off**. The first full `signoff run` on the routed
-layout ended in SIGNOFF FAIL (run 005: 23 checks passed, DRC clean, IR drop
-0.08%; slack, electrical, antenna, lvs, structure, rtl and record failed), and
-the fanout target is still missed by one flop. The
-routed figures (run 003) come from the RTL of commit `b0b170d` (REACH 1) with
-the flow of commit `3e99a54`; the fanout and placement figures of run 004
-come from the RTL of commit `e1c356b`, which adds registered copies and has
-not been routed yet. Each figure names its run record under `runs/` or the
-check that printed it.
+The design is **not signed off**. The full `signoff run` of run 006 on the
+routed database and GDS of the frozen RTL (commit `24d6529`, flow of commit
+`e018f4f`) ended in SIGNOFF FAIL with 27 checks passed and two failed,
+`slack` and `electrical`; DRC, LVS, antenna, structure, RTL and netlist
+equivalence, crossings, gate-level simulation, clocks, power and IR drop
+passed. Every check that failed is a row
+of `signoff/pending` with its figure. The figures below come from run 006
+unless another run is named; each names the check or script that printed it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Column throughput (`FIGURE column_cycles`) | at most 385 cycles | 384 | bench, workload run |
 | Latency, frame-store read to output | one value, at most 20 | 16 for all 5,376 returns | `make measure-latency` |
-| Setup, slow corner, 7.27 ns | WNS ≥ 0 at sign-off | **−0.914 ns** in the sign-off run's extraction; −0.490 ns in the flow's | runs 005, 003 |
-| Placed setup WNS, ideal clocks | no worse than −0.36 ns | −0.187 ns (−0.121 ns before the copies) | runs 004, 002 |
-| Hold, both corners, both modes | WNS ≥ 0 at sign-off | **−0.122 ns** functional, **−1.488 ns** shift, in the sign-off run | run 005 |
-| Hold-buffer area | under 8% of cell area | 1.02% (476 cells) | run 003, `make measure-hold` |
-| Fanout per flop through buffer trees | at most 16 | **25** (`u_input.beat_valid`, 1 of 6,263); 615 before the copies | run 004, `make measure-fanout` |
-| Idle power ratio | at most 15% | 10.5% (estimate: typical corner, placement parasitics) | `make measure-idle-power` on the global-route database |
-| Start utilization | 54% | 54.0% | run 002, `make measure-utilization` |
-| Cells as placed | about 32,000 (ceiling 64,000) | 42,608 at placement, 44,485 at global route | runs 001 to 003 |
-| Scan | eight balanced chains | 8 chains of 676 and 677 flops; shift simulation passes | run 002, `make measure-scan` |
-| Static IR drop | 3% per rail | 0.08% | run 005 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | bench, CI |
-| Coverage | 90% lines and branches | 100% lines, 99.2% branches | bench, CI |
+| Setup, functional, slow corner, 7.27 ns | WNS ≥ 0 at sign-off | **−2.540 ns**, 49 of 12,370 endpoints, TNS −16.08 ns (host readback of the pulse-width table, and its issue select) | sign-off `slack` |
+| Setup, shift mode | WNS ≥ 0 | met at every corner | sign-off `slack` |
+| Hold, both modes, every corner | WNS ≥ 0 at sign-off | met | sign-off `slack` |
+| Slew, capacitance, fanout (kit limits, 8 on clocks too) | no pin over | **7 slew pins** (worst 3.169 ns against 2.507), **3 capacitance pins** (340.3 fF against 300), **3 fanout pins** (a clock buffer at 16) | sign-off `electrical` |
+| Hold-buffer area | under 8% of cell area | 1.91% (943 cells) | `make measure-hold` |
+| Fanout per flop through buffer trees | at most 16 | 16 at most, 0 of 6,264 over | `make measure-fanout` on the final layout |
+| Idle power ratio | at most 15% | 11.2% (macros excluded) | `make measure-idle-power` on the final layout |
+| Start utilization | 54% | 53.9% | `make measure-utilization` |
+| Cells, final | about 32,000 (ceiling 64,000) | 45,224 without fill, 807,526 µm² | flow report `6_final` |
+| Scan | eight balanced chains | 8 chains through 5,896 flops; shift simulation passes on the final layout | `make measure-scan` |
+| Four-state run | no unknown control output after reset | 0 unknown samples in 86,240 | `make measure-unknown` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
+| Coverage | 90% lines and branches | 100% lines, 99.3% branches | sign-off `coverage` |
+| DRC, LVS, antennas | clean | 0 DRC markers (862 rules), LVS clean (126,220 instances), 0 antenna nets | sign-off `drc`, `lvs`, `antenna` |
+| Static IR drop | 3% per rail | 0.085% VDD, 0.071% VSS | sign-off `ir` |
+| Power, workload | — | 18.06 mW, typical corner | sign-off `power` |
+| Clock-pin slew, port skew | 150 ps; 0.5 and 0.6 ns | 134.9 ps; 0.106 ns (`clk`) and 0.459 ns (`cfg_clk`) at slow | sign-off `clocks` |
 
 ## Repository
 
@@ -82,14 +87,32 @@ macros, unconnected supplies), the floorplan check and its failing case, and
 `signoff run --early` on the placed database. `.ci/run` installs what is
 missing and calls it.
 
-Other targets: `make synth`, `make scan`, `make floorplan`, `make place`
-(each saves its database under `build/flow/`), `make test`, `make early`,
-`make measure` (the project's own target measurements) and
-`make measure-cases` (each of those scripts on its bad input, which must
-fail).
-`make -j8 THREADS=8` repeats a run exactly; the thread count is pinned.
+The sign-off build is:
+
+    make signoff
+
+It builds everything from a clean checkout to GDS (synthesis, scan, floor
+plan, placement, clock tree, global and detailed routing, a functional and a
+shift-mode ECO round on the routed layout, the final database and the GDS),
+runs the project's own scripts on the final layout and each on its bad input,
+and then `signoff run signoff/cuillin_ical.toml --record` (both modes, the
+slow, typical and fast corners), which writes `runs/signoff.csv`. It takes
+about four hours on eight cores, most of it in detailed routing and in the
+sign-off DRC.
+
+Stage targets: `make synth`, `make scan`, `make floorplan`, `make place`,
+`make cts`, `make global-route`, `make route`, `make eco`, `make final`,
+`make gds` (each saves its database under `build/flow/`), `make views`
+(hand-off views), `make test`, `make early`, `make measure` (the project's
+own target measurements) and `make measure-cases` (each of those scripts on
+its bad input, which must fail). A run repeats exactly for a given thread
+count; `THREADS` (default 8) pins it.
 
 ## Status
+
+RTL freeze: declared at commit `24d6529`. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit message.
 
 Closed:
 - specification, interface, integration notes and review findings (R1 to R8,
@@ -97,23 +120,23 @@ Closed:
 - reference model; RTL of every unit at full size; the testbench with eleven
   runs, all passing; coverage and mutants above their bars, in CI
 - REACH chosen from the first synthesis (run 001)
-- flow through placement on the designed floorplan, with placed timing
-  within the target (run 002); clock tree with SRAM clock taps, global
-  routing without overflow, and detailed routing without violations
-  (run 003)
+- fanout: no flop output over 16 loads through buffer trees (run 006)
+- the whole flow from a clean checkout to GDS, with the clock tree's
+  insertion delay at the root gates and on `cfg_clk`, shift-mode hold
+  repair, and routed ECO rounds in both modes (run 006); `make signoff`
+  runs it, the project's scripts and their bad inputs, and the sign-off run
 - project scripts for latency, four-state simulation, fanout, hold-buffer
   area, utilization, idle power and scan shift, each seen to fail on a bad
   input (`make measure-cases`)
-- registered copies for 190 of the 191 flops over 16 loads (run 004)
+- hand-off views: `make views` (abstract LEF, Liberty per corner, netlist,
+  parasitics, constraints); not committed
 
-Open:
-- fanout: one flop left over 16 loads, `u_input.beat_valid` (listed in
-  `signoff/pending`)
-- clock tree and routing of the registered-copy RTL (commit `e1c356b`)
-- timing after detailed routing (setup −0.490 ns, hold −0.108 ns in the
-  flow's own extraction), one antenna net, slew on two clock-gate enables and
-  one SRAM pin, and one fanout of 22 against the kit's 8 (run 003)
-- a routed repair stage for setup and hold in both modes (run 005), then
-  the full `signoff run` to its verdict; `make signoff`
-- hand-off views (abstract LEF, Liberty, netlist, SPEF, SDC)
-- RTL freeze, which waits for the fanout change
+Open (each failing sign-off check is a row of `signoff/pending`):
+- setup at the slow corner: −2.540 ns on 49 endpoints (TNS −16.08 ns), the
+  host readback of the pulse-width table and the table's issue select; the
+  ECO round resized cells but did not rebuffer the long routed wires. Next:
+  buffers placed along these nets in a scripted ECO round, and a closer
+  placement of the readback multiplexer
+- electrical: 7 slew, 3 capacitance and 3 fanout pins over the kit's limits,
+  among them one clock buffer driving 16 sinks
+- a second routed ECO round, and the sign-off run of its result
