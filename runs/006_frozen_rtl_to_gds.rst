@@ -11,6 +11,15 @@ flow of commit e018f4f with eight threads, build folder
 ``build/flow``. Timing below is in the functional mode; setup at the slow
 corner and hold at the fast corner unless named.
 
+The stages ran by ``make`` up to global routing. A later ``make route``
+began again from scan, because a flow file common to every stage had gained
+a procedure (the one-corner loader for the views); it was stopped in the
+clock-tree stage, after its placement had given the same figures as the
+first. Detailed routing then ran by hand (``openroad`` on
+``flow/detail_route.tcl``) from the first run's global-route database, and
+the ECO rounds, the final stage and the GDS by ``make`` with that database
+taken as up to date (``make -o build/flow/6_2_route.odb``).
+
 What changed in the flow
 ========================
 

@@ -23,8 +23,12 @@ routed database and GDS of the frozen RTL (commit `24d6529`, flow of commit
 `e018f4f`) ended in SIGNOFF FAIL with 27 checks passed and two failed,
 `slack` and `electrical`; DRC, LVS, antenna, structure, RTL and netlist
 equivalence, crossings, gate-level simulation, clocks, power and IR drop
-passed. Every check that failed is a row
-of `signoff/pending` with its figure. The figures below come from run 006
+passed. Every check that failed is now a row of `signoff/pending` with its
+figure; the sign-off run had started with the earlier list, and a run of
+`--only slack,electrical` on the same layout with the new rows reports both
+checks as open. The stages of run 006 were run one by one (detailed routing
+outside `make`, after a restart of the make run), not as one `make signoff`
+from a clean checkout. The figures below come from run 006
 unless another run is named; each names the check or script that printed it.
 
 | Target | Limit | Measured | Source |
@@ -97,7 +101,8 @@ shift-mode ECO round on the routed layout, the final database and the GDS),
 runs the project's own scripts on the final layout and each on its bad input,
 and then `signoff run signoff/cuillin_ical.toml --record` (both modes, the
 slow, typical and fast corners), which writes `runs/signoff.csv`. It takes
-about four hours on eight cores, most of it in detailed routing and in the
+about four and a half hours on eight cores (run 006, stage by stage), most
+of it in detailed routing, the ECO rounds and the
 sign-off DRC.
 
 Stage targets: `make synth`, `make scan`, `make floorplan`, `make place`,
