@@ -61,29 +61,26 @@ module ical_recal (
   logic [15:0] target_range_s1;
   logic [15:0] range_offset_s1;
   logic [15:0] gain_s1;
+  logic [11:0] pulse_width_s1;
 
+  // The pulse-width word is registered before its Booth recoding, because
+  // the table's 768 flops spread over the die and its read takes the cycle
   always_ff @(posedge clk) begin
     target_range_s1 <= iss_word[15:0];
     range_offset_s1 <= gain_q[31:16];
     gain_s1         <= gain_q[15:0];
+    pulse_width_s1  <= pw_q;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: corrected range, partial products of G x P
+  // Stage 2: corrected range, recoded P
   // --------------------------------------------------------------------------
 
   logic [17:0]      offset_range;
   logic [15:0]      corrected_range;
   logic [9:2][15:0] range_corrected;
   logic [15:7]      square_high_multiplier_s2;
-  logic [27:0]      gain_sum;
-  logic [27:0]      gain_carry;
-  // verilator lint_off UNUSEDSIGNAL
-  logic [11:0]      gain_low;
-  // verilator lint_on UNUSEDSIGNAL
-  logic [27:11]     gain_sum_s2;
-  logic [27:11]     gain_carry_s2;
-  logic             gain_low_carry_s2;
+  logic [15:0]      gain_s2;
 
   assign offset_range    = {2'b00, target_range_s1} + {{2{range_offset_s1[15]}}, range_offset_s1};
   assign corrected_range = offset_range[17] ? 16'h0000
@@ -107,47 +104,46 @@ module ical_recal (
     square_high_multiplier_s2 <= corrected_range[15:7];
   end
 
+  always_ff @(posedge clk) begin
+    gain_s2 <= gain_s1;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 3: partial products of G x P, low digits of R2
+  // --------------------------------------------------------------------------
+
+  // Digits 0 to 3 settle bits 7:0 of R2, which are added here.
+  logic [27:0] gain_sum;
+  logic [27:0] gain_carry;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [11:0] gain_low;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [27:11] gain_sum_s3;
+  logic [27:11] gain_carry_s3;
+  logic         gain_low_carry_s3;
+  logic [31:0]  square_sum;
+  logic [31:0]  square_carry;
+  logic [8:0]   square_low;
+  logic [31:8]  square_sum_s3;
+  logic [31:8]  square_carry_s3;
+  logic [8:0]   square_low_s3;
+
   ical_booth_rows #(
     .MULTIPLICAND_WIDTH (16),
     .MULTIPLIER_WIDTH   (12),
     .CONTROL_COPIES     (2)
   ) u_gain_multiply (
     .clk          (clk),
-    .multiplier   (pw_q),
+    .multiplier   (pulse_width_s1),
     .sum_in       ('0),
     .carry_in     ('0),
-    .multiplicand (gain_s1),
+    .multiplicand (gain_s2),
     .sum          (gain_sum),
     .carry        (gain_carry)
   );
 
   // The bits below 2^11 are truncated, so only their carry is kept.
   assign gain_low = {1'b0, gain_sum[10:0]} + {1'b0, gain_carry[10:0]};
-
-  always_ff @(posedge clk) begin
-    gain_sum_s2       <= gain_sum[27:11];
-    gain_carry_s2     <= gain_carry[27:11];
-    gain_low_carry_s2 <= gain_low[11];
-  end
-
-  // --------------------------------------------------------------------------
-  // Stage 3: GP, low digits of R2
-  // --------------------------------------------------------------------------
-
-  // Each half of a split product reads its multiplicand from its own stage
-  // register. Digits 0 to 3 settle bits 7:0 of R2, which are added here.
-  // verilator lint_off UNUSEDSIGNAL
-  logic [17:0] scale_sum;
-  // verilator lint_on UNUSEDSIGNAL
-  logic [16:0] scale_s3;
-  logic [31:0] square_sum;
-  logic [31:0] square_carry;
-  logic [8:0]  square_low;
-  logic [31:8] square_sum_s3;
-  logic [31:8] square_carry_s3;
-  logic [8:0]  square_low_s3;
-
-  assign scale_sum = {gain_sum_s2, 1'b1} + {gain_carry_s2, gain_low_carry_s2};
 
   ical_booth_rows #(
     .MULTIPLICAND_WIDTH (16),
@@ -168,10 +164,12 @@ module ical_recal (
   assign square_low = {1'b0, square_sum[7:0]} + {1'b0, square_carry[7:0]};
 
   always_ff @(posedge clk) begin
-    scale_s3        <= scale_sum[17:1];
-    square_sum_s3   <= square_sum[31:8];
-    square_carry_s3 <= square_carry[31:8];
-    square_low_s3   <= square_low;
+    gain_sum_s3       <= gain_sum[27:11];
+    gain_carry_s3     <= gain_carry[27:11];
+    gain_low_carry_s3 <= gain_low[11];
+    square_sum_s3     <= square_sum[31:8];
+    square_carry_s3   <= square_carry[31:8];
+    square_low_s3     <= square_low;
   end
 
   // --------------------------------------------------------------------------
@@ -184,7 +182,16 @@ module ical_recal (
   logic [24:0]      square_high;
   // verilator lint_on UNUSEDSIGNAL
   logic [1:0][31:0] range_square_s4;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [17:0]      scale_sum;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [16:0]      scale;
   logic [16:13]     scale_high_s4;
+
+  // GP goes straight into F's digit recoding, which registers it at the edge
+  // that loads R2
+  assign scale_sum = {gain_sum_s3, 1'b1} + {gain_carry_s3, gain_low_carry_s3};
+  assign scale     = scale_sum[17:1];
 
   ical_booth_rows #(
     .MULTIPLICAND_WIDTH (16),
@@ -215,7 +222,7 @@ module ical_recal (
   end
 
   always_ff @(posedge clk) begin
-    scale_high_s4 <= scale_s3[16:13];
+    scale_high_s4 <= scale[16:13];
   end
 
   // --------------------------------------------------------------------------
@@ -244,7 +251,7 @@ module ical_recal (
     .MULTIPLICAND_COPIES (2)
   ) u_factor_low (
     .clk          (clk),
-    .multiplier   (scale_s3),
+    .multiplier   (scale),
     .sum_in       ('0),
     .carry_in     ('0),
     .multiplicand (range_square_s4),

@@ -274,14 +274,38 @@ module ical_tables (
   end
 
   // Both reads are one-hot selects
-  logic [11:0] width_host_q;
+  always_comb begin
+    pw_q = '0;
+    for (int i = 0; i < 64; i++) begin
+      pw_q = pw_q | (width_table[i] & {12{pw_select[i]}});
+    end
+  end
+
+  // The host read takes the selected word of each row of eight entries into
+  // a register with host_stage2, after any write of the same access, and
+  // merges the rows in the last cycle. The table's spread over the die then
+  // stays out of the read data path.
+  logic [7:0][11:0] width_row_word;
+  logic [7:0][11:0] width_row_q;
+  logic [11:0]      width_host_q;
 
   always_comb begin
-    pw_q         = '0;
-    width_host_q = '0;
+    width_row_word = '0;
     for (int i = 0; i < 64; i++) begin
-      pw_q         = pw_q | (width_table[i] & {12{pw_select[i]}});
-      width_host_q = width_host_q | (width_table[i] & {12{width_select[i]}});
+      width_row_word[i / 8] = width_row_word[i / 8] | (width_table[i] & {12{width_select[i]}});
+    end
+  end
+
+  always_ff @(posedge clk_tables) begin
+    if (host_stage2) begin
+      width_row_q <= width_row_word;
+    end
+  end
+
+  always_comb begin
+    width_host_q = '0;
+    for (int row = 0; row < 8; row++) begin
+      width_host_q = width_host_q | width_row_q[row];
     end
   end
 
