@@ -178,7 +178,7 @@ check: test place check-floorplan check-floorplan-case early
 # seen to fail on its bad input, and the sign-off run with its record
 SIGNOFF_MEASURE := FANOUT_DB=$(BUILD)/6_final.odb SCAN_DB=$(BUILD)/6_final.odb
 
-signoff: $(BUILD)/6_final.gds
+signoff: $(BUILD)/6_final.gds $(BUILD)/views/$(DESIGN).lef
 	$(MAKE) $(SIGNOFF_MEASURE) measure measure-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)
 
@@ -202,12 +202,14 @@ SCAN_DB      ?= $(BUILD)/4_place.odb
 .PHONY: measure-idle-power measure-scan
 .PHONY: measure-latency-case measure-unknown-case measure-fanout-case measure-hold-case
 .PHONY: measure-utilization-case measure-idle-power-case measure-scan-case
+.PHONY: measure-clock measure-clock-slow measure-clock-fast measure-clock-case
+.PHONY: read-views read-views-lef read-views-slow read-views-fast read-views-case
 
 measure: measure-latency measure-unknown measure-fanout measure-hold measure-utilization \
-  measure-idle-power measure-scan
+  measure-idle-power measure-scan measure-clock
 
 measure-cases: measure-latency-case measure-unknown-case measure-fanout-case measure-hold-case \
-  measure-utilization-case measure-idle-power-case measure-scan-case
+  measure-utilization-case measure-idle-power-case measure-scan-case measure-clock-case
 
 measure-latency:
 	python3 scripts/measure_latency.py
@@ -282,3 +284,46 @@ measure-scan-case: $(BUILD)/3_floorplan.odb $(BUILD)/4_place.odb
 	  --chains $(BUILD)/reports/scan_chains.rpt --out build/scripts/scan_case \
 	  > $(MEASURE_LOGS)/scan_shift_case.log
 	grep -q "^FAIL scan shift: 0 of 8 chains" $(MEASURE_LOGS)/scan_shift_case.log
+
+# Register clock arrival and skew by root-gate branch, each corner in a
+# session of its own
+CLOCK_DB     ?= $(BUILD)/6_final.odb
+CLOCK_REPORT := build/clock_report
+
+measure-clock: measure-clock-slow measure-clock-fast
+
+measure-clock-slow measure-clock-fast: measure-clock-%: $(CLOCK_DB)
+	@mkdir -p $(CLOCK_REPORT)
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(basename $(CLOCK_DB))_$*.spef CLOCK_CORNER=$* \
+	  CLOCK_OUT=$(CLOCK_REPORT)/$*.rpt \
+	  $(MEASURE) -log $(CLOCK_REPORT)/$*.log scripts/clock_report.tcl
+
+# The register port's clock tree ends in a buffer that drives nothing
+measure-clock-case:
+	@mkdir -p $(CLOCK_REPORT)
+	! CLOCK_DB=tests/cases/cfg_clock_open_tree.def CLOCK_CORNER=slow CLOCK_OUT=$(CLOCK_REPORT)/case.rpt \
+	  $(MEASURE) -log $(CLOCK_REPORT)/case.log scripts/clock_report.tcl
+	grep -q "^FAIL clock report: cfg_clk reaches no register" $(CLOCK_REPORT)/case.log
+
+# ------------------------------------------------------------------------------
+# Hand-off views read back
+# ------------------------------------------------------------------------------
+
+READ_VIEWS_OUT := build/read_views
+
+# The abstract and each corner's timing model, as the SoC reads them. The
+# model's port slack is compared with the sign-off run's report, so this
+# follows make signoff.
+read-views: read-views-lef read-views-slow read-views-fast
+
+read-views-lef read-views-slow read-views-fast: read-views-%: $(BUILD)/views/$(DESIGN).lef
+	@mkdir -p $(READ_VIEWS_OUT)
+	VIEWS_DIR=$(BUILD)/views VIEW=$* $(MEASURE) -log $(READ_VIEWS_OUT)/$*.log scripts/read_views.tcl
+
+# A copy of the built abstract with in_valid moved to Metal4 must be refused
+read-views-case: $(BUILD)/views/$(DESIGN).lef
+	@mkdir -p $(READ_VIEWS_OUT)
+	tclsh tests/gen_lef_case.tcl $(BUILD)/views/$(DESIGN).lef $(READ_VIEWS_OUT)/in_valid_on_metal4/$(DESIGN).lef
+	! VIEW=lef VIEWS_DIR=$(READ_VIEWS_OUT)/in_valid_on_metal4 \
+	  $(MEASURE) -log $(READ_VIEWS_OUT)/case.log scripts/read_views.tcl
+	grep -q "^FAIL pin layers .*in_valid on Metal4" $(READ_VIEWS_OUT)/case.log

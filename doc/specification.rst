@@ -478,19 +478,20 @@ the column carried it. A column without valid returns sends no beat.
 8.1 Outline
 -----------
 
-The outline is a 2:1 rectangle. The core area is the cell area after
-synthesis, with scan flops in place and synthesis buffers removed, plus the
-macro area, divided by the starting utilization of 0.54. The first placed run
-gave 628,574 µm² of cells and 545,438 µm² of macros, so the core is
-2,085.60 µm by 1,043.28 µm. The die adds a margin of 4.80 µm at the sides and
-3.78 µm at the top and bottom.
+The outline is a 2:1 rectangle, fixed at RTL freeze so that a later RTL
+change cannot move it. It was sized as the cell area after synthesis, with
+scan flops in place and synthesis buffers removed, plus the macro area,
+divided by the starting utilization of 0.54. At freeze that gave a core of
+2,104.32 µm by 1,054.62 µm. The die adds a margin of 4.80 µm at the sides and
+3.78 µm at the top and bottom, so it is 2,113.92 µm by 1,062.18 µm
+(2,245,360 µm², within the limit of 2,250,000 µm²).
 
 Each long edge holds one strip of SRAMs: three frame banks along the edge and
 one table SRAM turned against the short edge. A strip is
 118.78 + 20 + 3 × 596.48 + 2 × 20 = 1,968 µm long, so the core is never
 narrower than that. A table SRAM would join its strip unturned only in a
 core of 2,266 µm (south, gain SRAM) or 2,446 µm (north, kernel SRAM), so at
-2,085.60 µm both are turned.
+2,104.32 µm both are turned.
 
 .. table:: Macro placement
 

@@ -94,6 +94,44 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -dont_use_dummy_load
 
+# The tree builder leaves branch points without buffers, so that one root
+# buffer drove all sixteen buffers of its tree's last level. Each clock net
+# over eight loads gets a buffer for each group of at most eight loads,
+# grouped along x, until none is left.
+set split_cell  sg13g2_buf_16
+set split_index 0
+for {set round 0} {$round < 4} {incr round} {
+  set split_nets 0
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $loads] <= 8} continue
+    incr split_nets
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set x [expr {double([tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]]) / [llength $group] / $dbu}]
+      set y [expr {double([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]]) / [llength $group] / $dbu}]
+      set name clksplit_[incr split_index]
+      insert_buffer -buffer_cell $split_cell -load_pins [get_pins [lmap load $group { lindex $load 2 }]] \
+        -location [list $x $y] -buffer_name $name -net_name clknet_${name}
+    }
+  }
+  puts "Clock fanout round $round: $split_nets nets over eight loads"
+  if {!$split_nets} break
+}
+if {$split_nets} {
+  error "clock nets over eight loads remain"
+}
+
 set_propagated_clock [all_clocks]
 detailed_placement
 write_db $build/5_1_clock_tree.odb

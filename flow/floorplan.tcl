@@ -45,10 +45,14 @@ set strip_length [expr {$sram_depth + 3 * ($bank_length + $channel)}]
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area  [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {max(sqrt($core_area * $aspect_ratio), $strip_length)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+lassign $core_size core_width core_height
+if {$core_width < $strip_length} {
+  error "core width $core_width um is below the strip length $strip_length um"
+}
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "core $core_width x $core_height um is off the site grid"
+}
 
 lassign $core_margin margin_x margin_y
 set core_box [list $margin_x $margin_y \

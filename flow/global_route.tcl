@@ -41,7 +41,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 global_route -start_incremental

@@ -53,11 +53,31 @@ proc read_wire_rc {file} {
   }
 }
 
+# The kit's layer values come from other designs. Under this block's grid,
+# the flow's extraction of the routed run-006 layout gives Metal5 more than
+# twice the kit's capacitance, which hid 2.3 ns of setup at global routing.
+# These values are a least-squares fit over its 20,571 nets longer than
+# 20 um, before the corner scale.
+proc read_extracted_rc {} {
+  foreach {layer resistance capacitance} {
+    Metal2 4.4E-04 1.405E-04
+    Metal3 4.4E-04 1.704E-04
+    Metal4 4.4E-04 1.701E-04
+    Metal5 4.4E-04 1.921E-04
+  } {
+    scale_capacitance ::set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  foreach via {Via1 Via2 Via3 Via4} {
+    scale_capacitance ::set_layer_rc -via $via -resistance 2.0E-02
+  }
+}
+
 proc open_stage {database} {
   global platform
   read_db $database
   read_libraries
   read_wire_rc $platform/setRC.tcl
+  read_extracted_rc
 }
 
 proc placed_areas {block} {
@@ -118,6 +138,10 @@ proc read_constraints {file} {
   if {$failed} {
     error "$file: $message"
   }
+
+  # Repair takes no fanout limit from the kit's Liberty default of 8, so the
+  # limit is set here for every net
+  set_max_fanout 8 [current_design]
 }
 
 # One corner alone, for the hand-off timing views: with several corners
@@ -131,4 +155,5 @@ proc open_corner {database corner} {
   }
   set corner_cap_scale [dict create $corner [dict get $corner_cap_scale $corner]]
   read_wire_rc $platform/setRC.tcl
+  read_extracted_rc
 }

@@ -20,7 +20,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Global placement
 # ------------------------------------------------------------------------------
 
-global_placement -density $place_density -routability_driven -pad_left 1 -pad_right 1
+global_placement -density $place_density -routability_driven -timing_driven -pad_left 1 -pad_right 1
 
 # ------------------------------------------------------------------------------
 # Scan chains

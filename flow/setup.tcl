@@ -53,8 +53,9 @@ set scan_chains     8
 # Floorplan
 # ------------------------------------------------------------------------------
 
-set target_utilization  0.54
-set aspect_ratio        2.0
+# The outline was fixed at RTL freeze from 54% start utilization at 2:1, and
+# a later RTL change must not move it
+set core_size           {2104.32 1054.62}
 set macro_halo          10.0
 set core_margin         {4.80 3.78}
 

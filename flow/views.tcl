@@ -16,6 +16,43 @@ file mkdir $views
 if {$view eq "lef"} {
   read_db $build/6_final.odb
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+
+  # The writer bounds each layer's obstruction by the block's shapes, which
+  # leaves strips along the north and south edges open. The SoC must route
+  # nothing over the block on Metal1 to Metal5, so those obstructions are
+  # widened to the die.
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set die_rect [format "RECT  %g %g %g %g ;" [expr {double([$die xMin]) / $dbu}] \
+    [expr {double([$die yMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set file [open $views/$design.lef]
+  set lines [split [read $file] \n]
+  close $file
+  set layer ""
+  set in_obs 0
+  set widened 0
+  set out {}
+  foreach line $lines {
+    set word [lindex $line 0]
+    if {$word eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && $word eq "END"} {
+      set in_obs 0
+    } elseif {$in_obs && $word eq "LAYER"} {
+      set layer [lindex $line 1]
+    } elseif {$in_obs && $word eq "RECT" && $layer in {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+      set line "     $die_rect"
+      incr widened
+    }
+    lappend out $line
+  }
+  if {$widened != 5} {
+    error "expected one obstruction on each of Metal1 to Metal5, widened $widened"
+  }
+  set file [open $views/$design.lef w]
+  puts -nonewline $file [join $out \n]
+  close $file
   exit
 }
 

@@ -40,8 +40,9 @@ foreach overlay $overlays {
 # Flow settings
 # ------------------------------------------------------------------------------
 
-verdict "utilization setting" [expr {$target_utilization == 0.54}] "target $target_utilization"
-verdict "aspect ratio setting" [expr {$aspect_ratio == 2.0}] "width to height $aspect_ratio"
+set target_utilization 0.54
+set aspect_ratio       2.0
+set die_area_limit     2250000.0
 verdict "scan chain setting" [expr {$scan_chains == 8}] "$scan_chains chains"
 
 set tech [ord::get_db_tech]
@@ -84,6 +85,10 @@ set strip_length [expr {$sram_depth + 3 * ($bank_length + 2 * $macro_halo)}]
 
 verdict "outline" [expr {abs($core_width / $aspect_ratio - $core_height) < $row_height}] \
   [format "core %.2f x %.2f um" $core_width $core_height]
+set die [$block getDieArea]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+verdict "die area" [expr {$die_area <= $die_area_limit}] \
+  [format "%.0f um2, limit %.0f um2" $die_area $die_area_limit]
 verdict "strip fits" [expr {$core_width >= $strip_length}] \
   [format "core width %.2f um, strip %.2f um" $core_width $strip_length]
 

@@ -87,3 +87,7 @@ max    = 385                    # 2.8 us at 7.27 ns
 [[goal]]
 figure = "macro_area_um2"       # seven 256x48 and one 256x32 SRAM
 min    = 545400
+
+[[goal]]
+figure = "die_area_um2"         # outline fixed at RTL freeze: 54% start utilization, 2:1
+max    = 2250000
