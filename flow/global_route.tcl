@@ -34,7 +34,10 @@ write_summary 6_1_global_route_first
 # Incremental repair
 # ------------------------------------------------------------------------------
 
-repair_design -slew_margin 10 -cap_margin 10
+# Single-size gates (a221oi_1, nand3_1, nand4_1) drove 250 to 800 um of
+# routed wire in run 006, which no later repair could rebuffer. A wire
+# length limit buffers such nets while the repair still sees the wire.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 300
 
 global_route -start_incremental
 detailed_placement
