@@ -49,6 +49,7 @@ if {$mode eq "func"} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 }
 repair_timing -hold -hold_margin 0.05 -verbose
+repair_design -slew_margin 0 -cap_margin 0
 
 # Only new and resized cells move; the others are held where they are routed
 set unchanged {}

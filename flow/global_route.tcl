@@ -47,6 +47,10 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
+# Delay cells ahead of a gate slow its output, which left SRAM data pins
+# over their 0.6 ns slew limit after hold repair, so slew is repaired again
+repair_design -slew_margin 10 -cap_margin 10
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_timing.rpt
