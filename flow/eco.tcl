@@ -49,7 +49,13 @@ if {$mode eq "func"} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
 }
 repair_timing -hold -hold_margin 0.05 -verbose
-repair_design -slew_margin 0 -cap_margin 0
+
+# Hold buffers can slow a gate's output past its slew limit. In the shift
+# round the repair could not rebuild a routed net's tree (RSZ-0074), so it
+# runs in the functional round only; sign-off's electrical check covers both.
+if {$mode eq "func"} {
+  repair_design -slew_margin 0 -cap_margin 0
+}
 
 # Only new and resized cells move; the others are held where they are routed
 set unchanged {}

@@ -19,7 +19,7 @@ if {$view eq "lef"} {
 
   # The writer bounds each layer's obstruction by the block's shapes, which
   # leaves strips along the north and south edges open. The SoC must route
-  # nothing over the block on Metal1 to Metal5, so those obstructions are
+  # nothing over the block below TopMetal2, so those obstructions are
   # widened to the die.
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -41,14 +41,14 @@ if {$view eq "lef"} {
       set in_obs 0
     } elseif {$in_obs && $word eq "LAYER"} {
       set layer [lindex $line 1]
-    } elseif {$in_obs && $word eq "RECT" && $layer in {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+    } elseif {$in_obs && $word eq "RECT" && $layer in {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}} {
       set line "     $die_rect"
       incr widened
     }
     lappend out $line
   }
-  if {$widened != 5} {
-    error "expected one obstruction on each of Metal1 to Metal5, widened $widened"
+  if {$widened != 6} {
+    error "expected one obstruction on each of Metal1 to TopMetal1, widened $widened"
   }
   set file [open $views/$design.lef w]
   puts -nonewline $file [join $out \n]
