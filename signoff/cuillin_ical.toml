@@ -97,3 +97,20 @@ reason = "command held from the request until the acknowledge; the core captures
 scheme = "qualified"
 from   = ["u_reg_port.response"]
 reason = "read data held until the request falls; the port side captures it on the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The committed views are those of the release layout; make views writes them
+[[rebuilt]]
+committed = "views/cuillin_ical.lef"
+built     = "$build/views/cuillin_ical.lef"
+
+[[rebuilt]]
+committed = "views/cuillin_ical_slow.lib"
+built     = "$build/views/cuillin_ical_slow.lib"
+
+[[rebuilt]]
+committed = "views/cuillin_ical_fast.lib"
+built     = "$build/views/cuillin_ical_fast.lib"
