@@ -479,9 +479,9 @@ the column carried it. A column without valid returns sends no beat.
 -----------
 
 The outline is a 2:1 rectangle, fixed at RTL freeze so that a later RTL
-change cannot move it. It was sized as the cell area after synthesis, with
-scan flops in place and synthesis buffers removed, plus the macro area,
-divided by the starting utilization of 0.54. At freeze that gave a core of
+change cannot move it. It was sized at freeze as the cell area after
+synthesis, with scan flops in place and synthesis buffers removed, plus the
+macro area, divided by the starting utilization of 0.54, so the core is
 2,104.32 µm by 1,054.62 µm. The die adds a margin of 4.80 µm at the sides and
 3.78 µm at the top and bottom, so it is 2,113.92 µm by 1,062.18 µm
 (2,245,360 µm², within the limit of 2,250,000 µm²).
