@@ -28,6 +28,15 @@ slow corner for setup and the fast corner for hold, in the functional mode.
    006   24d6529  detail route  −2.471    −61.789       −0.008      —         0      805,125      ``006_frozen_rtl_to_gds.rst``
    006   24d6529  ECO, final    −2.540    −16.084       +0.050      —         0      807,526      ``006_frozen_rtl_to_gds.rst``
    006   24d6529  sign-off      −2.540    −16.08        met         —         0      807,526      ``006_frozen_rtl_to_gds.rst``
+   007   0bdf7c9  placement     +0.168    0.000         —           —         —      708,044      ``007_route_correlation.rst``
+   007   0bdf7c9  clock tree    +0.044    0.000         +0.066      —         —      796,676      ``007_route_correlation.rst``
+   007   0bdf7c9  global route  +0.046    0.000         +0.050      0         —      850,329      ``007_route_correlation.rst``
+   008   577ac36  placement     +0.186    0.000         —           —         —      707,912      ``008_closure_run.rst``
+   008   577ac36  clock tree    +0.044    0.000         +0.009      —         —      795,486      ``008_closure_run.rst``
+   008   577ac36  global route  +0.088    0.000         +0.030      0         —      850,309      ``008_closure_run.rst``
+   008   577ac36  detail route  +0.057    0.000         +0.010      —         0      850,309      ``008_closure_run.rst``
+   008   577ac36  ECO, final    +0.056    0.000         +0.049      —         0      851,255      ``008_closure_run.rst``
+   008   577ac36  sign-off      +0.056    0.000         +0.049      —         0      851,255      ``008_closure_run.rst``
    ====  =======  ============  ========  ============  ==========  ========  =====  ===========  =================================
 
 Area is the standard-cell area without the macros. Run 002's first row is
@@ -36,4 +45,7 @@ clocks; from run 003 on, clocks are propagated. Run 003's detailed route is
 the flow's own extraction, before sign-off. From run 006 on, every stage
 estimates or extracts wires with sign-off's capacitance scale (1.12 at slow,
 0.88 at fast); run 006's detailed route is its extraction before the ECO
-rounds.
+rounds. Run 007's global-route row is its build folder ``flow7c`` (every
+fix of the run, from ``flow7``'s clock tree). Run 008's commit is the flow
+of its final layout; its stages up to the functional ECO round ran at
+``a288865``, whose scripts for those stages are the same.
