@@ -38,7 +38,7 @@ $(BUILD)/1_synth.v: flow/synth.tcl flow/setup.tcl $(VERILOG_FILES)
 $(BUILD)/2_scan.odb: flow/scan.tcl $(FLOW_COMMON) $(BUILD)/1_synth.v
 	$(OPENROAD) -log $(LOGS)/2_scan.log flow/scan.tcl
 
-$(BUILD)/3_floorplan.odb: flow/floorplan.tcl flow/pdn.tcl flow/pin_access.tcl $(FLOW_COMMON) $(BUILD)/2_scan.odb
+$(BUILD)/3_floorplan.odb: flow/floorplan.tcl flow/replicate.tcl flow/pdn.tcl flow/pin_access.tcl $(FLOW_COMMON) $(BUILD)/2_scan.odb
 	$(OPENROAD) -log $(LOGS)/3_floorplan.log flow/floorplan.tcl
 	$(OPENROAD) -log $(LOGS)/3_pin_access.log flow/pin_access.tcl
 

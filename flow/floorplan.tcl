@@ -18,6 +18,8 @@ remove_buffers
 set kept_cells [llength [$block getInsts]]
 puts "Removed [expr {$synth_cells - $kept_cells}] synthesis buffers, $kept_cells instances remain"
 
+source flow/replicate.tcl
+
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
