@@ -64,7 +64,23 @@ if {![file exists $spef]} {
 }
 read_spef -corner $view $spef
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+
+# The model is written from the functional constraints with no driving cell
+# on the clock ports: write_timing_model would count that driver's delay into
+# every arc, while at the SoC top the top's own tree drives the clock pins.
+# The data inputs keep theirs.
+set file [open constraints/func.sdc]
+set sdc [read $file]
+close $file
+set driver {set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]}
+if {[string first $driver $sdc] < 0} {
+  error "constraints/func.sdc has no line '$driver'"
+}
+set model_sdc $build/${design}_model_$view.sdc
+set file [open $model_sdc w]
+puts -nonewline $file [string map [list $driver "[string range $driver 0 end-1] -no_clocks\]"] $sdc]
+close $file
+read_constraints $model_sdc
 write_timing_model -scene $view -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
 
 # The model names its generator in the library's comment

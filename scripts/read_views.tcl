@@ -392,6 +392,8 @@ require_file $signoff_report
 read_lef $tech_lef
 read_lef $block_lef
 read_liberty $block_lib
+# The kit's cells at the same corner, for the clock ports' driving cell
+read_liberty [lindex [corner_libs $view] 0]
 set lib_cell [get_lib_cells -quiet ${design}_$view/$design]
 if {$lib_cell eq ""} {
   puts "FAIL $block_lib holds no cell $design"
@@ -587,9 +589,16 @@ foreach load $loads {
   }
 }
 
-# The model was written with the block's derates and input driver, which are
-# in its arcs already, so neither is given again here. A budget that counts
-# from the mean arrival moves by that arrival at the block's clock port.
+# The model was written with the block's derates and its data inputs'
+# driver, which are in its arcs already, so neither is given again here.
+# It leaves out the clock ports' driver, which the top gives as sign-off
+# does.
+dict for {clock period} $periods {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports $clock]
+}
+
+# A budget that counts from the mean arrival moves by that arrival at the
+# block's clock port.
 dict for {group budget} $budgets {
   lassign $budget direction clock value patterns
   set arrival [dict get $mean_arrival $clock]
