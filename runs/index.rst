@@ -37,6 +37,7 @@ slow corner for setup and the fast corner for hold, in the functional mode.
    008   577ac36  detail route  +0.057    0.000         +0.010      —         0      850,309      ``008_closure_run.rst``
    008   577ac36  ECO, final    +0.056    0.000         +0.049      —         0      851,255      ``008_closure_run.rst``
    008   577ac36  sign-off      +0.056    0.000         +0.049      —         0      851,255      ``008_closure_run.rst``
+   009   9730df0  placement     +0.176    0.000         −0.145      —         —      705,617      ``009_register_replication.rst``
    ====  =======  ============  ========  ============  ==========  ========  =====  ===========  =================================
 
 Area is the standard-cell area without the macros. Run 002's first row is
