@@ -50,12 +50,10 @@ if {$mode eq "func"} {
 }
 repair_timing -hold -hold_margin 0.05 -verbose
 
-# Hold buffers can slow a gate's output past its slew limit. In the shift
-# round the repair could not rebuild a routed net's tree (RSZ-0074), so it
-# runs in the functional round only; sign-off's electrical check covers both.
-if {$mode eq "func"} {
-  repair_design -slew_margin 0 -cap_margin 0
-}
+# No slew repair follows the hold buffers: on the routed database it could
+# not rebuild a routed net's tree (RSZ-0074), in the shift round of run 008
+# and in the functional round of run 010, and where it ran it changed
+# nothing. Sign-off's electrical check covers the hold buffers' nets.
 
 # Only new and resized cells move; the others are held where they are routed
 set unchanged {}
