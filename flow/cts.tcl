@@ -132,6 +132,68 @@ if {$split_nets} {
   error "clock nets over eight loads remain"
 }
 
+# The tree builder hangs some registers straight on a branch net, far from
+# its buffer: in run 010, u_tables.read_gain[1] sat 881 um from the buffer
+# of its net, and its clock pin's slew at the typical corner was 188 ps
+# against the limit of 150. Each register further than sink_reach from the
+# driver of its clock net gets a buffer beside it, shared by the far
+# registers of that net within sink_group of each other, up to eight.
+set sink_cell  sg13g2_buf_8
+set sink_reach 300.0
+set sink_group 60.0
+set sink_index 0
+set far_sinks  0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst findITerm GATE] ne "NULL" || [$inst findITerm A] ne "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $sink_reach} {
+      lappend far [list $x $y $iterm]
+    }
+  }
+  set far [lsort -integer -index 0 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] first_x first_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink x y
+      if {[llength $group] < 8 && (abs($x - $first_x) + abs($y - $first_y)) / double($dbu) <= $sink_group} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set x [expr {double([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]]) / [llength $group] / $dbu}]
+    set y [expr {double([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]]) / [llength $group] / $dbu}]
+    # Built in the database, since the pin names hold escaped brackets
+    set name clksink_[incr sink_index]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sink_cell] $name]
+    set buffer_net [odb::dbNet_create $block clknet_$name]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    incr far_sinks [llength $group]
+  }
+}
+puts "Far clock sinks: $far_sinks registers over $sink_reach um from their net's driver, $sink_index buffers"
+
 set_propagated_clock [all_clocks]
 detailed_placement
 write_db $build/5_1_clock_tree.odb
