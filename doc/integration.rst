@@ -46,14 +46,14 @@ the east edge. The floorplan confines the west pins to the stretch between
 the south SRAM strip and the kernel SRAM, 132.56 to 451.92 µm from the south
 edge of the die, and the east pins to the stretch between the gain SRAM and
 the north SRAM strip, 430.42 to 929.62 µm. Within these spans the pins sit in
-the order of the table at a pitch of 0.84 µm. In the abstract of run 008 each
+the order of the table at a pitch of 0.84 µm. In the abstract of run 010 each
 pin is a 0.72 × 0.20 µm rectangle at the die edge, and the pin centres lie at
 the places given below. The abstract holds the exact place of every pin.
 
 .. table:: Signal pins by interface
 
    =====================  ==================================================  =====  ====  ================================
-   Interface              Ports                                               Pins   Edge  Run 008 place (µm from south)
+   Interface              Ports                                               Pins   Edge  Run 010 place (µm from south)
    =====================  ==================================================  =====  ====  ================================
    input stream           ``in_valid``, ``in_data[63:0]``                     65     west  313.32 to 367.08
    clocks and resets      ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``      4      west  367.92 to 370.44
@@ -92,7 +92,7 @@ used as follows.
    ====================  ==============================================  ============================
 
 The SoC connects to the stripes from TopMetal2 and routes nothing else over
-the block. In the abstract of run 008 each layer from Metal1 to TopMetal1
+the block. In the abstract of run 010 each layer from Metal1 to TopMetal1
 carries one obstruction that covers the whole die, from (0, 0) to
 (2,113.92, 1,062.18) µm, so no strip along an edge is left open. The
 signal pins lie at the die edge inside the Metal3 obstruction and are
@@ -101,19 +101,19 @@ reached from outside the outline.
 2. Static IR drop
 =================
 
-Sign-off computed the static IR drop of run 008 at the typical corner
+Sign-off computed the static IR drop of run 010 at the typical corner
 (1.20 V), with each instance's power from the workload run (section 8) and
 every TopMetal1 stripe of the net held at the ideal supply along its whole
 length. The drop of the block adds to the drop of the SoC grid, so the SoC
 may use only what the block leaves of the 3% limit of each rail.
 
-.. table:: Static IR drop, run 008
+.. table:: Static IR drop, run 010
 
    =====  =========================  ======================  ======================
    Rail   Worst drop in the block    Share of the 3% limit   Left to the SoC
    =====  =========================  ======================  ======================
-   VDD    0.077% (0.925 mV)          2.6%                    2.923% (35.1 mV)
-   VSS    0.067% (0.799 mV)          2.2%                    2.933% (35.2 mV)
+   VDD    0.086% (1.03 mV)           2.9%                    2.914% (35.0 mV)
+   VSS    0.084% (1.01 mV)           2.8%                    2.916% (35.0 mV)
    =====  =========================  ======================  ======================
 
 Because the stripes were taken as ideal over their whole length, the SoC
@@ -138,7 +138,7 @@ the constraints time them as one synchronous pair.
    =============  ===============  ============  ===============  ==================
 
 ``make measure-clock`` measured the clock arrival at every register of the
-final layout of run 008 with its extracted parasitics, in the functional
+final layout of run 010 with its extracted parasitics, in the functional
 mode. The tables give the earliest, mean and latest arrival after the edge
 at the block's clock pin, and the skew between the earliest and the latest,
 for each branch below a root clock gate. The registers behind no root gate
@@ -146,53 +146,62 @@ are listed as free. The SRAM clock pins are tapped ahead of the registers
 that launch their inputs (specification, section 8.3), so they are listed
 apart and left out of the register skew.
 
-.. table:: Clock arrival at the slow corner, run 008 (ns)
+.. table:: Clock arrival at the slow corner, run 010 (ns)
 
    ==================================  ===============  ==============  ==============  ==============  ==============
    Branch                              Sinks            Earliest        Mean            Latest          Skew
    ==================================  ===============  ==============  ==============  ==============  ==============
-   ``clk``, all registers              5,920            2.356           2.588           2.981           0.625
-   ``clk``, below ``u_pipe_gate``      3,007            2.356           2.528           2.728           0.372
-   ``clk``, below the table gate       1,060            2.426           2.560           2.667           0.242
-   ``clk``, free registers             1,853            2.421           2.701           2.981           0.560
-   ``clk``, SRAM clock pins            8                2.012           2.206           2.310           0.298
-   ``cfg_clk``, all registers          84               2.481           2.523           2.917           0.436
+   ``clk``, all registers              5,925            2.319           2.564           2.868           0.549         
+   ``clk``, below ``u_pipe_gate``      3,009            2.319           2.477           2.660           0.342         
+   ``clk``, below the table gate       1,060            2.393           2.551           2.684           0.292         
+   ``clk``, free registers             1,856            2.510           2.711           2.868           0.358         
+   ``clk``, SRAM clock pins            8                2.006           2.219           2.418           0.412         
+   ``cfg_clk``, all registers          84               2.557           2.601           3.026           0.469         
    ==================================  ===============  ==============  ==============  ==============  ==============
 
-.. table:: Clock arrival at the fast corner, run 008 (ns)
+.. table:: Clock arrival at the fast corner, run 010 (ns)
 
    ==================================  ===============  ==============  ==============  ==============  ==============
    Branch                              Sinks            Earliest        Mean            Latest          Skew
    ==================================  ===============  ==============  ==============  ==============  ==============
-   ``clk``, all registers              5,920            1.032           1.134           1.285           0.252
-   ``clk``, below ``u_pipe_gate``      3,007            1.032           1.113           1.219           0.186
-   ``clk``, below the table gate       1,060            1.054           1.119           1.164           0.110
-   ``clk``, free registers             1,853            1.065           1.178           1.285           0.219
-   ``clk``, SRAM clock pins            8                0.888           0.972           1.022           0.134
-   ``cfg_clk``, all registers          84               1.095           1.114           1.262           0.167
+   ``clk``, all registers              5,925            1.009           1.119           1.286           0.277         
+   ``clk``, below ``u_pipe_gate``      3,009            1.009           1.081           1.198           0.189         
+   ``clk``, below the table gate       1,060            1.044           1.115           1.173           0.129         
+   ``clk``, free registers             1,856            1.079           1.184           1.286           0.207         
+   ``clk``, SRAM clock pins            8                0.882           0.977           1.053           0.171         
+   ``cfg_clk``, all registers          84               1.125           1.145           1.311           0.187         
    ==================================  ===============  ==============  ==============  ==============  ==============
 
 The table gate is ``u_tables.u_clock_gate``. Sign-off holds every port
 register to within 0.5 ns (``clk``) and 0.6 ns (``cfg_clk``) of its clock's
-mean arrival. At the slow corner run 008 gave 0.190 ns over 147 port
-registers of ``clk`` and 0.394 ns over 79 of ``cfg_clk``, and at the fast
-corner 0.087 ns and 0.148 ns. The worst clock-pin slew at the typical
-corner was 143.6 ps, against the limit of 150 ps.
+mean arrival. At the slow corner run 010 gave 0.170 ns over 148 port
+registers of ``clk`` and 0.425 ns over 79 of ``cfg_clk``, and at the fast
+corner 0.082 ns and 0.167 ns. The worst clock-pin slew at the typical
+corner was 187.7 ps at ``u_tables.read_gain[1]``, over the limit of 150 ps
+(section 9); every other clock pin was within it.
 
 The SoC tree must allow for the following:
 
-* Each clock pin is a sink with the insertion delay above. The Liberty
-  models carry it as the clock-tree path of the pin.
+* Each clock pin is a sink with the insertion delay above. The figures
+  above, and sign-off, take the pin as driven by an sg13g2_buf_4. The
+  Liberty models carry the insertion as the clock-tree path of the pin,
+  written with no driving cell on the clock pins, so that the SoC's own
+  tree adds its delay to the pin once: the slow model of run 010 gives
+  1.776 to 2.638 ns for ``clk`` and the fast model 0.812 to 1.214 ns. The
+  SoC's driver into the pin's capacitance shifts every arrival above, and
+  a driver weaker than sg13g2_buf_4 slows them by more than the model
+  shows, since its clock-tree path does not depend on the pin's slew.
 * Port budgets count from the mean arrival (section 4). The SoC registers
   that exchange data with the block should see the clock edge when the
-  block's registers see it on average, which for ``clk`` is 2.588 ns after
-  the pin at slow and 1.134 ns at fast. The mean moves by 1.454 ns between
+  block's registers see it on average, which for ``clk`` is 2.564 ns after
+  the pin at slow and 1.119 ns at fast. The mean moves by 1.445 ns between
   the corners, and whatever part of that move the SoC tree does not follow
   is taken from the port budgets.
-* The clock pins load the SoC tree with 0.1328 pF (``clk``) and 0.0096 pF
-  (``cfg_clk``) at slow, as the Liberty models of run 008 give them.
+* The clock pins load the SoC tree with 0.1287 pF (``clk``) and 0.0114 pF
+  (``cfg_clk``) at slow, and 0.1129 pF and 0.0119 pF at fast, as the
+  Liberty models of run 010 give them.
 * In the shift mode both pins must receive the tester's clock in phase. The
-  block's own means differ by 0.065 ns at slow and 0.020 ns at fast. The
+  block's own means differ by 0.037 ns at slow and 0.026 ns at fast. The
   phase difference between the two pins that the lockup latch tolerates
   has not been measured.
 
@@ -233,29 +242,29 @@ period, and their hold is not checked. ``scan_en`` and ``test_mode`` are held
 at 0 in the functional mode and at 1 in the shift mode, so no path from them
 is timed.
 
-Sign-off timed the layout of run 008 with extracted parasitics in both modes.
+Sign-off timed the layout of run 010 with extracted parasitics in both modes.
 The worst slack of each interface is given below, setup and hold at the slow
 and the fast corner. The bounded ports show their slack against the bound.
 
-.. table:: Worst port slack, run 008 (ns)
+.. table:: Worst port slack, run 010 (ns)
 
    =====================  =====  ===========  ===========  ===========  ===========
    Ports                  Mode   Setup, slow  Hold, slow   Setup, fast  Hold, fast
    =====================  =====  ===========  ===========  ===========  ===========
-   input stream           func   1.866        0.257        3.203        0.071
-   output stream          func   2.123        0.316        2.926        0.107
-   register port inputs   func   8.578        0.450        9.671        0.153
-   register port outputs  func   8.387        0.405        9.613        0.136
-   ``scan_in``            func   2.581        not checked  5.323        not checked
-   ``scan_out``           func   4.653        not checked  6.249        not checked
-   resets                 func   3.225        not checked  5.546        not checked
-   input stream           shift  27.496       0.257        28.833       0.071
-   output stream          shift  28.453       0.317        29.256       0.107
-   register port inputs   shift  27.578       0.450        28.671       0.153
-   register port outputs  shift  27.387       0.406        28.613       0.136
-   ``scan_in``            shift  27.470       0.636        28.773       0.218
-   ``scan_out``           shift  26.766       0.823        28.369       0.278
-   resets                 shift  24.266       0.316        27.599       0.107
+   input stream           func   1.988        0.176        3.267        0.053
+   output stream          func   2.161        0.318        2.945        0.112
+   register port inputs   func   8.520        0.645        9.653        0.215
+   register port outputs  func   8.851        0.415        9.806        0.134
+   ``scan_in``            func   2.439        not checked  5.273        not checked
+   ``scan_out``           func   4.631        not checked  6.237        not checked
+   resets                 func   3.238        not checked  5.549        not checked
+   input stream           shift  27.618       0.176        28.897       0.053
+   output stream          shift  28.491       0.318        29.275       0.112
+   register port inputs   shift  27.520       0.645        28.653       0.215
+   register port outputs  shift  27.851       0.415        28.806       0.134
+   ``scan_in``            shift  27.278       0.517        28.797       0.155
+   ``scan_out``           shift  26.882       0.907        28.431       0.329
+   resets                 shift  24.680       0.330        27.703       0.100
    =====================  =====  ===========  ===========  ===========  ===========
 
 For the resets in the shift mode, setup includes recovery and hold includes
@@ -320,32 +329,33 @@ straight to the reset pins in place of the synchronized resets, and the
 tester holds both high while shifting. In functional use ``scan_en``,
 ``test_mode`` and ``scan_in`` are held at 0. Each ``scan_out`` pin follows the
 last flop of its chain in functional use too, so it toggles and carries no
-function. The chains of run 008 are listed below.
+function. The chains of run 010 are listed below.
 
-.. table:: Scan chains, run 008
+.. table:: Scan chains, run 010
 
    =====  ===============  ================  ================  ==============  ====================
    Chain  Input            Output            Flops             Lockup latches  Clock domains
    =====  ===============  ================  ================  ==============  ====================
-   0      ``scan_in[0]``   ``scan_out[0]``   750               1               ``cfg_clk``, ``clk``
-   1      ``scan_in[1]``   ``scan_out[1]``   750               0               ``clk``
+   0      ``scan_in[0]``   ``scan_out[0]``   751               1               ``cfg_clk``, ``clk``
+   1      ``scan_in[1]``   ``scan_out[1]``   751               0               ``clk``
    2      ``scan_in[2]``   ``scan_out[2]``   751               0               ``clk``
-   3      ``scan_in[3]``   ``scan_out[3]``   750               0               ``clk``
-   4      ``scan_in[4]``   ``scan_out[4]``   750               0               ``clk``
+   3      ``scan_in[3]``   ``scan_out[3]``   751               0               ``clk``
+   4      ``scan_in[4]``   ``scan_out[4]``   751               0               ``clk``
    5      ``scan_in[5]``   ``scan_out[5]``   751               0               ``clk``
-   6      ``scan_in[6]``   ``scan_out[6]``   750               0               ``clk``
+   6      ``scan_in[6]``   ``scan_out[6]``   751               0               ``clk``
    7      ``scan_in[7]``   ``scan_out[7]``   751               0               ``clk``
    =====  ===============  ================  ================  ==============  ====================
 
-The chains hold 6,003 flops in all. The lockup latch
+The chains hold 6,008 flops in all, five of them the register copies that
+the flow adds for the fanout target (``flow/replicate.tcl``). The lockup latch
 (``scan_lockup_0_0``, an sg13g2_dllrq_1) sits in chain 0 where the last
 ``cfg_clk`` flop hands over to the first ``clk`` flop, and is placed at that
 ``clk`` flop. Its gate is the clock of the last ``cfg_clk`` flop, and it is
 transparent while that clock is low, so it holds the last ``cfg_clk`` bit for
 half a cycle. No chain ends on the first stage of a synchronizer. On the
-final layout of run 008 the shift simulation gave the pattern at every
+final layout of run 010 the shift simulation gave the pattern at every
 ``scan_out`` after its chain's length. The worst shift-mode slack was
-17.144 ns of setup at slow (into the lockup latch) and 0.049 ns of hold at
+17.028 ns of setup at slow (into the lockup latch) and 0.050 ns of hold at
 fast.
 
 7. SRAM test and BIST pins
@@ -388,45 +398,51 @@ again.
 
 All power figures are at the typical corner (1.20 V, 25 C), with ``clk`` at
 7.27 ns and ``cfg_clk`` at 20 ns. ``make measure-idle-power`` simulated the
-final netlist of run 008 on the workload case and computed the power over
+final netlist of run 010 on the workload case and computed the power over
 two windows: full load, where one full column of 384 returns leaves on
 consecutive edges while the next column streams in, and idle, a stretch
 with the clocks running and no column in flight. The SRAM figures of the
 windows are those of the kit's typical SRAM models. Sign-off computed the
 average over the whole workload run (362.1 µs), SRAMs included.
 
-.. table:: Power, typical corner, run 008
+.. table:: Power, typical corner, run 010
 
    ==================  ==============  ==========  ==========
    Condition           Standard cells  SRAMs       Total
    ==================  ==============  ==========  ==========
-   full load           64.300 mW       25.3 mW     89.6 mW
-   idle                7.196 mW        0.254 mW    7.45 mW
-   workload average    14.75 mW        3.46 mW     18.21 mW
+   full load           64.400 mW       25.3 mW     89.7 mW
+   idle                7.316 mW        0.254 mW    7.57 mW
+   workload average    14.85 mW        3.46 mW     18.31 mW
    ==================  ==============  ==========  ==========
 
-The idle standard-cell power is 11.2% of the full-load power, against the
+The idle standard-cell power is 11.4% of the full-load power, against the
 limit of 15%. The limit applies to the standard cells, so the SRAMs are left
-out of the ratio. Of the workload average, the clock network takes 7.67 mW
+out of the ratio. Of the workload average, the clock network takes 7.75 mW
 and leakage 0.014 mW.
 
 9. Open and estimated
 =====================
 
-Every figure that depends on the layout is that of run 008, the closure
-run, unless the text names another run. The sign-off run of run 008 ended
-in SIGNOFF PASS with 28 checks passed and none failed (lock, frozen,
-rebuilt, levels, faults and record did not apply). Setup in the functional
-mode was met by 0.056 ns at slow and hold by 0.049 ns at fast, and no pin
-exceeded the kit's slew, capacitance or fanout limit. DRC and LVS took the
-SRAM macros as black boxes, and DRC did not check density. The block is
-still not signed off, because one of the project's own target checks fails.
-The items below are open or rest on estimates.
+Every figure that depends on the layout is that of run 010, unless the text
+names another run. The sign-off run of run 010 ended in SIGNOFF FAIL with 27
+checks passed and two failed (lock, frozen, levels, faults and record did
+not apply). Setup in the functional mode was met by 0.067 ns at slow and
+hold by 0.050 ns at fast, no pin exceeded the kit's slew, capacitance or
+fanout limit, DRC found no marker, and every project script passed,
+fanout included (worst flop output 14 loads). DRC and LVS took the SRAM
+macros as black boxes, and DRC did not check density. The block is not
+signed off. The items below are open or rest on estimates.
 
-* ``make measure-fanout`` fails on the final layout of run 008. The worst
-  flop output drives 20 loads through buffer trees, and 2 of 6,371 outputs
-  are over the limit of 16 (``u_gather.iss_word[15]`` with 20 loads and
-  ``u_regs.xtalk_window[15]`` with 17).
+* One register clock pin, ``u_tables.read_gain[1]``, has a slew of 187.7 ps
+  at the typical corner, against the limit of 150 ps. The register hangs on
+  a branch net of the tree, 881 µm from its buffer. The flow now buffers
+  every register that far from its clock net's driver, which run 010's
+  layout predates.
+* LVS crashed in run 010's sign-off run (Magic exited with a segmentation
+  fault at its start), and passed 11 of 11 items when run alone on the same
+  layout. The crash was not traced.
+* Release 1.0 has not been declared, and ``signoff run --release`` has not
+  been run.
 * The static IR drop was computed with the workload's average power, not
   with that of the full-load window. The drop at full load has not been
   computed.
@@ -440,11 +456,15 @@ The items below are open or rest on estimates.
   not been measured.
 * The phase difference between ``clk`` and ``cfg_clk`` that the lockup
   latch tolerates in the shift mode has not been measured (section 3).
-* Read back in a timing session (``make read-views``), the Liberty models
-  give more port slack than sign-off at every port figure compared: 0.121
-  ns more on ``in_valid`` setup at fast, and 0.014 to 0.042 ns more on
-  ``out_valid`` setup and ``out_data`` hold at both corners. The cause has
-  not been traced, so the SoC should keep that much margin on these ports.
+* Read back in a timing session (``make read-views``), with an
+  sg13g2_buf_4 driving the clock pins at the top as in sign-off, the
+  Liberty models of run 010 differ from sign-off's port figures: setup
+  0.109 ns more on ``out_valid`` at slow and 0.112 ns more on the input
+  stream at fast, 0.024 ns more on ``out_valid`` setup at fast, and hold
+  0.031 ns less on ``out_data`` at slow and 0.007 ns more at fast. A
+  likely cause is that the models' clock-tree arcs do not depend on the
+  slew at the clock pin; that was not measured apart. The SoC should keep
+  that much margin on these ports.
 * The Liberty timing models cover the functional mode only, and the kit's
   fast SRAM model is characterized at −55 C while the cells' is at −40 C, so
   fast-corner figures that involve the SRAMs rest on that model.

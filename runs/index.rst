@@ -38,6 +38,11 @@ slow corner for setup and the fast corner for hold, in the functional mode.
    008   577ac36  ECO, final    +0.056    0.000         +0.049      —         0      851,255      ``008_closure_run.rst``
    008   577ac36  sign-off      +0.056    0.000         +0.049      —         0      851,255      ``008_closure_run.rst``
    009   9730df0  placement     +0.176    0.000         −0.145      —         —      705,617      ``009_register_replication.rst``
+   010   f18aa92  placement     +0.176    0.000         −0.145      —         —      705,617      ``010_replicated_signoff.rst``
+   010   f18aa92  clock tree    +0.074    0.000         +0.064      —         —      794,919      ``010_replicated_signoff.rst``
+   010   f18aa92  global route  +0.090    0.000         +0.050      0         —      846,374      ``010_replicated_signoff.rst``
+   010   f18aa92  detail route  +0.065    0.000         +0.014      —         0      846,374      ``010_replicated_signoff.rst``
+   010   f18aa92  ECO, final    +0.067    0.000         +0.050      —         0      846,929      ``010_replicated_signoff.rst``
    ====  =======  ============  ========  ============  ==========  ========  =====  ===========  =================================
 
 Area is the standard-cell area without the macros. Run 002's first row is

@@ -11,47 +11,50 @@ a 50 MHz configuration port.
 
 <img src="runs/layout_routed.png" alt="Routed layout" width="480">
 
-The picture is the final layout of run 008 (`build/flow/6_final.def`): the
+The picture is the final layout of run 010 (`build/flow/6_final.def`): the
 north and south SRAM strips of the frame store, the turned kernel SRAM at
 the north-west corner, the turned gain SRAM at the south-east corner, and
 the standard cells between them, routed on Metal1 to Metal5.
 
 ## Targets and results
 
-The block passed sign-off: `signoff run signoff/cuillin_ical.toml --record`
-on run 008's final database and GDS ended in **SIGNOFF PASS** (28 checks
-passed; lock, frozen, rebuilt, levels, faults and record not applicable in
-that run). It is **not done** against the requirements, because the
-project's fanout script fails on the same layout (a flop at 20 loads
-through its buffer tree, against 16), and `make signoff` has not yet run
-as one call from a clean checkout to the end. The figures below come from
-run 008 (RTL of commit `fa0fc01`, flow of commit `577ac36`); each names the
-check or script that printed it.
+The block is **not signed off**. `signoff run signoff/cuillin_ical.toml
+--record` on run 010's final database and GDS ended in **SIGNOFF FAIL**
+with 27 checks passed and two failed: `clocks`, since one register clock
+pin (`u_tables.read_gain[1]`) has a slew of 187.7 ps at the typical corner
+against 150 ps, and `lvs`, since Magic crashed at its start (the same check
+run alone on the same layout passed, 0 opens and 0 shorts). Every project
+script passed on that layout, the fanout target included. The figures below
+come from run 010 (`runs/010_replicated_signoff.rst`: RTL of commit
+`fa0fc01`, flow of commit `f18aa92`); each names the check or script that
+printed it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Column throughput (`FIGURE column_cycles`) | at most 385 cycles | 384 | bench, workload run |
 | Latency, frame-store read to output | one value, at most 20 | 16 for all 5,376 returns | `make measure-latency` |
-| Setup, functional, slow corner, 7.27 ns | WNS ≥ 0 at sign-off | +0.056 ns (fast +2.926, typical +2.638) | sign-off `slack` |
-| Setup, shift mode | WNS ≥ 0 | +17.144 ns at slow | sign-off `slack` |
-| Hold, both modes, every corner | WNS ≥ 0 at sign-off | +0.049 ns at fast (slow +0.157) | sign-off `slack` |
+| Setup, functional, slow corner, 7.27 ns | WNS ≥ 0 at sign-off | +0.067 ns (fast +2.945, typical +2.663) | sign-off `slack` |
+| Setup, shift mode | WNS ≥ 0 | +17.028 ns at slow | sign-off `slack` |
+| Hold, both modes, every corner | WNS ≥ 0 at sign-off | +0.050 ns at fast (slow +0.155) | sign-off `slack` |
 | Slew, capacitance, fanout (kit limits, 8 on clocks too) | no pin over | none over, 19 of 19 items | sign-off `electrical` |
-| Hold-buffer area | under 8% of cell area | 1.49% (777 cells) | `make measure-hold` |
-| Fanout per flop through buffer trees | at most 16 | **20**, 2 of 6,371 flop outputs over 16 | `make measure-fanout` on the final layout |
-| Idle power ratio | at most 15% | 11.2% (macros excluded) | `make measure-idle-power` on the final layout |
+| Hold-buffer area | under 8% of cell area | 1.66% (863 cells) | `make measure-hold` |
+| Fanout per flop through buffer trees | at most 16 | 14, 0 of 6,376 flop outputs over 16 | `make measure-fanout` on the final layout |
+| Idle power ratio | at most 15% | 11.4% (macros excluded) | `make measure-idle-power` on the final layout |
 | Start utilization | 54% | 54.2% | `make measure-utilization` |
 | Die area (fixed at RTL freeze) | at most 2,250,000 µm² | 2,245,364 µm² (2,113.92 × 1,062.18 µm) | sign-off `goals` |
-| Cells, final | about 32,000 (ceiling 64,000) | 47,790 without fill, 851,255 µm² | flow report `6_final` |
-| Scan | eight balanced chains | 8 chains of 750 or 751 through 6,003 flops; shift simulation passes on the final layout | `make measure-scan` |
+| Cells, final | about 32,000 (ceiling 64,000) | 47,470 without fill, 846,929 µm² | flow report `6_final` |
+| Scan | eight balanced chains | 8 chains of 751 through 6,008 flops; shift simulation passes on the final layout | `make measure-scan` |
 | Four-state run | no unknown control output after reset | 0 unknown samples in 86,240 | `make measure-unknown` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | 100% lines, 99.3% branches | sign-off `coverage` |
-| DRC, LVS, antennas | clean | 0 DRC markers (862 rules), LVS clean (126,940 instances, 48,285 nets), 0 antenna nets | sign-off `drc`, `lvs`, `antenna` |
-| Static IR drop | 3% per rail | 0.077% VDD, 0.067% VSS | sign-off `ir` |
-| Power, workload | — | 18.21 mW at typical (clock 7.67 mW, SRAMs 3.46 mW) | sign-off `power` |
-| Clock-pin slew, port skew | 150 ps; 0.5 and 0.6 ns | 143.6 ps; 0.190 ns (`clk`) and 0.394 ns (`cfg_clk`) at slow | sign-off `clocks` |
-| Clock insertion, slow (earliest, mean, latest) | — | `clk` 2.356, 2.588, 2.981 ns; `cfg_clk` 2.481, 2.523, 2.917 ns | `make measure-clock` |
-| Clock insertion, fast | — | `clk` 1.032, 1.134, 1.285 ns; `cfg_clk` 1.095, 1.114, 1.262 ns | `make measure-clock` |
+| DRC, antennas | clean | 0 DRC markers (862 rules), 0 antenna nets | sign-off `drc`, `antenna` |
+| LVS | clean | **crashed** in the full run (Magic, exit −11); 0 opens, 0 shorts when run alone on the same layout | sign-off `lvs` |
+| Static IR drop | 3% per rail | 0.086% VDD, 0.084% VSS | sign-off `ir` |
+| Power, workload | — | 18.31 mW at typical (clock 7.75 mW, SRAMs 3.46 mW) | sign-off `power` |
+| Clock-pin slew | 150 ps | **187.7 ps** at `u_tables.read_gain[1]` (1 of 6,009 pins over) | sign-off `clocks` |
+| Port skew | 0.5 ns (`clk`), 0.6 ns (`cfg_clk`) | 0.170 and 0.425 ns at slow | sign-off `clocks` |
+| Clock insertion, slow (earliest, mean, latest) | — | `clk` 2.319, 2.564, 2.868 ns; `cfg_clk` 2.557, 2.601, 3.026 ns | `make measure-clock` |
+| Clock insertion, fast | — | `clk` 1.009, 1.119, 1.286 ns; `cfg_clk` 1.125, 1.145, 1.311 ns | `make measure-clock` |
 
 ## Repository
 
@@ -90,7 +93,7 @@ lock,design,bench,coverage,mutants`, the flow through placement with its
 gate (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies), the floorplan check and its failing case, and
 `signoff run --early` on the placed database. `.ci/run` installs what is
-missing and calls it (19 minutes on this machine).
+missing and calls it (17 minutes on this machine at commit `67a4a8e`).
 
 The sign-off build is:
 
@@ -102,17 +105,21 @@ shift-mode ECO round on the routed layout, the final database and the GDS),
 writes the hand-off views, runs the project's own scripts on the final
 layout and each on its bad input, and then `signoff run
 signoff/cuillin_ical.toml --record` (both modes, the slow, typical and fast
-corners), which writes `runs/signoff.csv`. Run 008's stages took about
-2 hours 20 minutes on ten threads to the final layout, most of it in global
-and detailed routing, and the sign-off run 62 minutes, most of it in its
-DRC.
+corners), which writes `runs/signoff.csv`. Run 010's stages took about
+2 hours 15 minutes on ten threads to the final layout, most of it in global
+and detailed routing, the project's scripts and their cases about
+25 minutes, and the sign-off run 75 minutes, most of it in its DRC. The
+`[[rebuilt]]` check compares the committed views with the ones the run
+builds, so it passes only when the committed views came from the same
+flow, RTL and thread count.
 
 After it, `make read-views` reads the views back as an integrator would
 (the abstract in a floorplan session, each timing model in a timing session
 of its own, compared with the sign-off run's port figures), and `make
-read-views-case` shows that a moved pin is refused. On run 008 the abstract
-passed every check, and the timing models read 14 to 121 ps more port slack
-than sign-off (`runs/008_closure_run.rst`).
+read-views-case` shows that a moved pin is refused. On run 010 the abstract
+passed every check, and the timing models differed from sign-off's port
+figures by −31 to +112 ps (`runs/010_replicated_signoff.rst`), so `make
+read-views` fails on them.
 
 Stage targets: `make synth`, `make scan`, `make floorplan`, `make place`,
 `make cts`, `make global-route`, `make route`, `make eco`, `make final`,
@@ -125,13 +132,15 @@ input, which must fail). A run repeats exactly for a given thread count;
 
 ## Status
 
-The figures in this README come from run 008 (`runs/008_closure_run.rst`):
-the RTL of commit `fa0fc01` and the flow of commit `577ac36`. The
-committed views and their `[[rebuilt]]` entries came with commit
-`0779e9a`. The RTL freeze was
-declared at commit `24d6529`; the one RTL change after it (commit
-`fa0fc01`, registered pulse-width reads) names run 006's sign-off report as
-its reason.
+The figures in this README come from run 010
+(`runs/010_replicated_signoff.rst`): the RTL of commit `fa0fc01` and the
+flow of commit `f18aa92`. The committed views came from that run
+(commit `db4fe1b`), and `runs/signoff.csv` was written by its sign-off run.
+The RTL freeze was declared at commit `24d6529`; the one RTL change after
+it (commit `fa0fc01`, registered pulse-width reads) names run 006's sign-off
+report as its reason. The flow after run 010 (this commit's `flow/cts.tcl`)
+adds a buffer beside each register far from its clock net's driver; it has
+not yet run to GDS.
 
 Closed:
 - specification, interface, integration datasheet and review findings (R1
@@ -139,39 +148,38 @@ Closed:
 - reference model; RTL of every unit at full size; the testbench with its
   runs, all passing; coverage and mutants above their bars, in CI
 - setup and hold in both modes at every corner, and every slew,
-  capacitance and fanout pin within the kit's limits, at sign-off (run 008)
-- global routing and detailed routing agree: +0.088 against +0.057 ns at
-  slow (run 006: −0.138 against −2.471 ns), after the layer values were
-  fitted to the flow's extraction (run 007)
-- the clock tree: no clock net over eight loads; the insertion delay and
-  register skew per root-gate branch are reported by `make measure-clock`
-  (table above)
+  capacitance and fanout pin within the kit's limits, at sign-off (run 010)
+- fanout: the flow copies each register with more than 13 loads after
+  synthesis and shares its loads out (`flow/replicate.tcl`, run 009); on run
+  010's final layout the worst flop output drives 14 loads, against 16
+- global routing and detailed routing agree: +0.090 against +0.065 ns at
+  slow in run 010 (run 006: −0.138 against −2.471 ns)
+- every script of `make measure` passes on run 010's final layout, each seen to fail
+  on its bad input in the same make call
 - the outline, fixed at RTL freeze (die 2,245,364 µm², goal at most
   2,250,000)
 - hand-off views: `make views`; the abstract LEF and both Liberty models
-  are committed under `views/`, and sign-off's `rebuilt` check holds them to
-  the ones `make views` builds (passed on run 008's layout)
+  are committed under `views/`, and sign-off's `rebuilt` check held them to
+  the ones run 010 built
 
 Open:
-- **fanout through buffer trees**: the project's fanout script fails on run
-  008's final layout. `u_gather.iss_word[15]` reaches 20 loads and
-  `u_regs.xtalk_window[15]` 17, against 16; both feed the adders of the
-  crosstalk and bloom window bounds (`ical_reduce`), which synthesis mapped
-  with more terms on bit 15 than in run 006. A second copy of the target
-  range and of the crosstalk window, tried on placement (build folder
-  `flow9`), cleared both but raised `u_gather.busy_registered[5]` to 17, so
-  it was not kept. The block is therefore not done against the
-  requirements' fanout target, although sign-off passed.
-- `make signoff` as one call from a clean checkout: run 008 started so,
-  but stopped in the shift-mode ECO round (RSZ-0074) and was completed by
-  two more make calls after the fix (run record). Run 009, the same commit
-  in one call, was stopped when run 008 showed the fanout miss, since it
-  would end on the same script.
+- **clock-pin slew**: `u_tables.read_gain[1]` hangs on a branch net of the
+  tree 881 µm from its buffer, and its clock pin's slew is 187.7 ps at the
+  typical corner against 150 (run 010). The flow now buffers registers over
+  300 µm from their clock net's driver (13 registers, 7 buffers on run 010's
+  placement, with the same clock tree slack); not yet through routing and
+  sign-off.
+- **LVS** crashed in run 010's sign-off run (Magic, segmentation fault at
+  its start) and passed when run alone on the same layout; not traced.
+- `make signoff` as one call from a clean checkout: run 010 stopped in the
+  functional ECO round (RSZ-0074 in the slew repair after hold repair,
+  removed in `f18aa92`) and was finished by a second call from the routed
+  database.
 - `signoff run --release` has not been run, and release 1.0 is not
   declared.
-- the Liberty models read back optimistic against sign-off's port figures,
-  by 14 to 121 ps (`make read-views` fails on them; run 008's record)
-- the padding of the clock tree (six buffers ahead of the root gates,
-  fourteen on `cfg_clk`'s root) stays as it is: it costs 0.06% of the cell
-  area, and the root gates' placement away from the clock port was not
-  traced (run 008's record)
+- the Liberty models differ from sign-off's port figures by −31 to +112 ps
+  (`make read-views` fails on them; run 010's record)
+- the padding of the clock tree (buffers ahead of the root gates and on
+  `cfg_clk`'s root, which aligns the two domains for shift-mode hold) stays
+  as it is: it cost 0.08% of the cell area in run 008, and the root gates'
+  placement away from the clock port was not traced
