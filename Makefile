@@ -11,6 +11,12 @@ VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
 export DESIGN THREADS BUILD VERILOG_FILES
 export TMPDIR := /tmp
 
+# Magic, which sign-off's LVS runs, stops with a segmentation fault at its
+# start when HOME is not set at all (run 010); an empty HOME serves
+ifeq ($(origin HOME),undefined)
+export HOME :=
+endif
+
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 LOGS     := $(BUILD)/logs
 

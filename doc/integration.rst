@@ -439,8 +439,9 @@ signed off. The items below are open or rest on estimates.
   every register that far from its clock net's driver, which run 010's
   layout predates.
 * LVS crashed in run 010's sign-off run (Magic exited with a segmentation
-  fault at its start), and passed 11 of 11 items when run alone on the same
-  layout. The crash was not traced.
+  fault at its start, as it does when ``HOME`` is not set, and that run was
+  started without it), and passed 11 of 11 items when run alone on the same
+  layout.
 * Release 1.0 has not been declared, and ``signoff run --release`` has not
   been run.
 * The static IR drop was computed with the workload's average power, not

@@ -81,7 +81,8 @@ The project's scripts
 Sign-off
 ========
 
-``signoff run signoff/cuillin_ical.toml -j 6 --record`` on the final
+``signoff run signoff/cuillin_ical.toml -j 6 --record`` (from the make
+call, with ``HOME`` unset) on the final
 database and GDS (the clone's checkout, so the lock was not compared) ended::
 
    FAIL  clocks       14 of 16 items passed, 828 s
@@ -99,11 +100,14 @@ drc (862 rules, 0 markers), antenna, ir, power, routing, goals, rebuilt (the
 views copied in above).
 
 **LVS.** Magic stopped with a segmentation fault (exit −11); its log
-(``lvs/extract.log``) ends at its start-up lines. The
-same check run alone on the same layout, ``signoff run
-signoff/cuillin_ical.toml --only lvs --out build/signoff/lvs_retry``, passed
-11 of 11 items (0 opens, 0 shorts). The crash was not traced; it is listed
-as seen, and the full run's verdict stands.
+(``lvs/extract.log``) ends at its start-up lines. The same check run alone
+on the same layout, ``signoff run signoff/cuillin_ical.toml --only lvs
+--out build/signoff/lvs_retry``, passed 11 of 11 items (0 opens, 0 shorts).
+The difference was the environment: run 010's make was started with
+``env -u HOME``, and Magic with the kit's start-up file, given only
+``quit``, exits with a segmentation fault when ``HOME`` is not set at all,
+and with 0 when it is set, to a folder or empty. The Makefile now exports an
+empty ``HOME`` when none is set.
 
 **Clock slew.** ``u_tables.read_gain[1]`` hangs straight on a branch net of
 the ``clk`` tree (``clknet_3_7_0_clk_regs``, six loads), 881 µm from that
@@ -163,7 +167,8 @@ Open after this run
 
 * the clock-pin slew of ``u_tables.read_gain[1]`` (fixed in the flow, not
   yet through routing and sign-off);
-* the LVS crash of the full run (passed when run alone);
+* LVS in one full sign-off run (it crashed there for want of ``HOME``, and
+  passed when run alone);
 * one ``make signoff`` from a clean checkout to SIGNOFF PASS: this run took
   two calls (RSZ-0074 in the functional ECO round);
 * ``signoff run --release`` was not run.

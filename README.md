@@ -22,8 +22,10 @@ The block is **not signed off**. `signoff run signoff/cuillin_ical.toml
 --record` on run 010's final database and GDS ended in **SIGNOFF FAIL**
 with 27 checks passed and two failed: `clocks`, since one register clock
 pin (`u_tables.read_gain[1]`) has a slew of 187.7 ps at the typical corner
-against 150 ps, and `lvs`, since Magic crashed at its start (the same check
-run alone on the same layout passed, 0 opens and 0 shorts). Every project
+against 150 ps, and `lvs`, since Magic crashed at its start: the run was started with
+`HOME` unset, under which Magic stops with a segmentation fault, and the
+same check run alone on the same layout with `HOME` set passed (0 opens,
+0 shorts). Every project
 script passed on that layout, the fanout target included. The figures below
 come from run 010 (`runs/010_replicated_signoff.rst`: RTL of commit
 `fa0fc01`, flow of commit `f18aa92`); each names the check or script that
@@ -48,7 +50,7 @@ printed it.
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | 100% lines, 99.3% branches | sign-off `coverage` |
 | DRC, antennas | clean | 0 DRC markers (862 rules), 0 antenna nets | sign-off `drc`, `antenna` |
-| LVS | clean | **crashed** in the full run (Magic, exit −11); 0 opens, 0 shorts when run alone on the same layout | sign-off `lvs` |
+| LVS | clean | **crashed** in the full run (Magic, exit −11, `HOME` unset); 0 opens, 0 shorts when run alone on the same layout | sign-off `lvs` |
 | Static IR drop | 3% per rail | 0.086% VDD, 0.084% VSS | sign-off `ir` |
 | Power, workload | — | 18.31 mW at typical (clock 7.75 mW, SRAMs 3.46 mW) | sign-off `power` |
 | Clock-pin slew | 150 ps | **187.7 ps** at `u_tables.read_gain[1]` (1 of 6,009 pins over) | sign-off `clocks` |
@@ -169,8 +171,11 @@ Open:
   300 µm from their clock net's driver (13 registers, 7 buffers on run 010's
   placement, with the same clock tree slack); not yet through routing and
   sign-off.
-- **LVS** crashed in run 010's sign-off run (Magic, segmentation fault at
-  its start) and passed when run alone on the same layout; not traced.
+- **LVS** crashed in run 010's sign-off run: Magic stops with a
+  segmentation fault at its start when `HOME` is not set, and that run was
+  started with `env -u HOME`. Run alone on the same layout with `HOME` set it
+  passed. The Makefile now exports an empty `HOME` when none is set; LVS
+  has not yet passed inside a full sign-off run of this layout.
 - `make signoff` as one call from a clean checkout: run 010 stopped in the
   functional ECO round (RSZ-0074 in the slew repair after hold repair,
   removed in `f18aa92`) and was finished by a second call from the routed
