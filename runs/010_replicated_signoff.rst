@@ -120,8 +120,26 @@ from its clock net's driver a buffer beside it (``flow/cts.tcl``, after the
 split of the clock nets). On this run's placement (build folder ``flow11``)
 it added 7 buffers for 13 registers, ``read_gain[1]`` then hangs on its
 own buffer 4 µm away, and the clock tree stage gave the same slack as here
-(setup +0.074 ns, hold +0.065 ns at fast). It was not carried through
-routing and sign-off in this run.
+(setup +0.074 ns, hold +0.065 ns at fast). Global routing of that build
+(eight threads, so not the same run as run 010's ten) gave setup +0.076 ns,
+hold +0.051 ns at fast and no overflow. With the global-route parasitics
+estimated and both corners loaded, the worst register clock-pin slews were:
+
+.. table:: Register clock-pin slew at global route, estimated (ns)
+
+   ========================================  ==========  ==================
+   Pin                                       Run 010     ``flow11``
+   ========================================  ==========  ==================
+   ``u_tables.read_gain[1]``                 0.234       under 0.100
+   ``u_frame_store.capture_word[48]``        0.168       0.164
+   ``u_frame_store.capture_word[49]``        0.163       0.161
+   ``u_tables.gain_q[27]``, ``gain_q[28]``   0.153       under 0.100
+   ========================================  ==========  ==================
+
+``capture_word[48]`` sits on a branch net of ``clk_pipe_regs`` that spans
+930 µm, 228 µm from its buffer, so the 300 µm reach does not take it; at
+sign-off in run 010 it was within the limit (only ``read_gain[1]`` was over).
+The fix was not carried through detailed routing and sign-off in this run.
 
 .. table:: Sign-off figures, run 008 against run 010
 
