@@ -22,11 +22,11 @@ The block is **not signed off**. `signoff run signoff/cuillin_ical.toml
 --record` on run 010's final database and GDS ended in **SIGNOFF FAIL**
 with 27 checks passed and two failed: `clocks`, since one register clock
 pin (`u_tables.read_gain[1]`) has a slew of 187.7 ps at the typical corner
-against 150 ps, and `lvs`, since Magic crashed at its start: the run was started with
-`HOME` unset, under which Magic stops with a segmentation fault, and the
-same check run alone on the same layout with `HOME` set passed (0 opens,
-0 shorts). Every project
-script passed on that layout, the fanout target included. The figures below
+against 150 ps, and `lvs`, since Magic crashed at its start: the run was
+started with `HOME` unset, under which Magic stops with a segmentation
+fault, and the same check run alone on the same layout with `HOME` set
+passed (0 opens, 0 shorts). Every script of `make measure` passed on that
+layout, the fanout target included. The figures below
 come from run 010 (`runs/010_replicated_signoff.rst`: RTL of commit
 `fa0fc01`, flow of commit `f18aa92`); each names the check or script that
 printed it.
@@ -140,9 +140,10 @@ flow of commit `f18aa92`. The committed views came from that run
 (commit `db4fe1b`), and `runs/signoff.csv` was written by its sign-off run.
 The RTL freeze was declared at commit `24d6529`; the one RTL change after
 it (commit `fa0fc01`, registered pulse-width reads) names run 006's sign-off
-report as its reason. The flow after run 010 (this commit's `flow/cts.tcl`)
-adds a buffer beside each register far from its clock net's driver; it has
-not yet run to GDS.
+report as its reason. The flow after run 010 (commit `46cc1d7`,
+`flow/cts.tcl`) adds a buffer beside each register far from its clock net's
+driver; it has been run to global routing on run 010's placement, not to
+GDS.
 
 Closed:
 - specification, interface, integration datasheet and review findings (R1
@@ -156,8 +157,8 @@ Closed:
   010's final layout the worst flop output drives 14 loads, against 16
 - global routing and detailed routing agree: +0.090 against +0.065 ns at
   slow in run 010 (run 006: −0.138 against −2.471 ns)
-- every script of `make measure` passes on run 010's final layout, each seen to fail
-  on its bad input in the same make call
+- every script of `make measure` passes on run 010's final layout, each
+  seen to fail on its bad input in the same make call
 - the outline, fixed at RTL freeze (die 2,245,364 µm², goal at most
   2,250,000)
 - hand-off views: `make views`; the abstract LEF and both Liberty models
@@ -169,8 +170,15 @@ Open:
   tree 881 µm from its buffer, and its clock pin's slew is 187.7 ps at the
   typical corner against 150 (run 010). The flow now buffers registers over
   300 µm from their clock net's driver (13 registers, 7 buffers on run 010's
-  placement, with the same clock tree slack); not yet through routing and
-  sign-off.
+  placement, with the same clock tree slack; at global route the estimated
+  slew of that pin fell from 0.234 to under 0.1 ns at slow); not yet
+  through detailed routing and sign-off. The next worst pin,
+  `u_frame_store.capture_word[48]` (0.164 ns estimated at slow), sits on a
+  branch net 228 µm from its buffer and is not taken by the new step; it
+  passed sign-off in run 010.
+- the committed views are run 010's; a run of the current flow builds a
+  different layout, so its `rebuilt` check fails until views from a run of
+  the same flow are committed.
 - **LVS** crashed in run 010's sign-off run: Magic stops with a
   segmentation fault at its start when `HOME` is not set, and that run was
   started with `env -u HOME`. Run alone on the same layout with `HOME` set it
