@@ -23,6 +23,22 @@ LOGS     := $(BUILD)/logs
 FLOW_COMMON := flow/setup.tcl flow/open.tcl
 SDC_FILES   := constraints/func.sdc constraints/shift.sdc
 
+# A stage is redone when the content of one of its inputs changes, not its
+# date: a fresh checkout over a kept build folder redoes nothing that it does
+# not need. Each input file has a stamp holding its checksum, rewritten only
+# when the checksum differs, and the stages depend on the stamps.
+STAMPS := $(BUILD)/.inputs
+in = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+.PRECIOUS: $(STAMPS)/%.sha256
+
 .PHONY: synth scan floorplan place check-floorplan check-floorplan-case clean-flow
 .PHONY: cts global-route route eco final gds views
 .PHONY: check test test-model test-cases test-function early signoff
@@ -37,22 +53,22 @@ scan: $(BUILD)/2_scan.odb
 floorplan: $(BUILD)/3_floorplan.odb
 place: $(BUILD)/4_gate.ok
 
-$(BUILD)/1_synth.v: flow/synth.tcl flow/setup.tcl $(VERILOG_FILES)
+$(BUILD)/1_synth.v: $(call in,flow/synth.tcl flow/setup.tcl $(VERILOG_FILES))
 	@mkdir -p $(LOGS)
 	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
 
-$(BUILD)/2_scan.odb: flow/scan.tcl $(FLOW_COMMON) $(BUILD)/1_synth.v
+$(BUILD)/2_scan.odb: $(call in,flow/scan.tcl $(FLOW_COMMON)) $(BUILD)/1_synth.v
 	$(OPENROAD) -log $(LOGS)/2_scan.log flow/scan.tcl
 
-$(BUILD)/3_floorplan.odb: flow/floorplan.tcl flow/replicate.tcl flow/pdn.tcl flow/pin_access.tcl $(FLOW_COMMON) $(BUILD)/2_scan.odb
+$(BUILD)/3_floorplan.odb: $(call in,flow/floorplan.tcl flow/replicate.tcl flow/pdn.tcl flow/pin_access.tcl $(FLOW_COMMON)) $(BUILD)/2_scan.odb
 	$(OPENROAD) -log $(LOGS)/3_floorplan.log flow/floorplan.tcl
 	$(OPENROAD) -log $(LOGS)/3_pin_access.log flow/pin_access.tcl
 
-$(BUILD)/4_place.odb: flow/place.tcl flow/scan_stitch.tcl flow/ties.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/3_floorplan.odb
+$(BUILD)/4_place.odb: $(call in,flow/place.tcl flow/scan_stitch.tcl flow/ties.tcl $(FLOW_COMMON) constraints/func.sdc) $(BUILD)/3_floorplan.odb
 	$(OPENROAD) -log $(LOGS)/4_place.log flow/place.tcl
 
 # The gate holds the placed design to its constraints in both modes
-$(BUILD)/4_gate.ok: flow/gate.tcl flow/gate_layout.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/4_place.odb
+$(BUILD)/4_gate.ok: $(call in,flow/gate.tcl flow/gate_layout.tcl $(FLOW_COMMON) $(SDC_FILES)) $(BUILD)/4_place.odb
 	rm -f $@
 	MODE=func $(OPENROAD) -log $(LOGS)/4_gate_func.log flow/gate.tcl
 	MODE=shift $(OPENROAD) -log $(LOGS)/4_gate_shift.log flow/gate.tcl
@@ -65,41 +81,41 @@ eco: $(BUILD)/6_4_eco.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
-$(BUILD)/5_cts.odb: flow/cts.tcl flow/shift_hold.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/4_gate.ok
+$(BUILD)/5_cts.odb: $(call in,flow/cts.tcl flow/shift_hold.tcl flow/report.tcl $(FLOW_COMMON) $(SDC_FILES)) $(BUILD)/4_gate.ok
 	$(OPENROAD) -log $(LOGS)/5_cts.log flow/cts.tcl
 	SHIFT_IN=$(BUILD)/5_2_cts_func.odb SHIFT_OUT=$@ SHIFT_TAG=5_cts \
 	  $(OPENROAD) -log $(LOGS)/5_cts_shift.log flow/shift_hold.tcl
 
-$(BUILD)/6_1_global_route.odb: flow/global_route.tcl flow/report.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/5_cts.odb
+$(BUILD)/6_1_global_route.odb: $(call in,flow/global_route.tcl flow/report.tcl $(FLOW_COMMON) constraints/func.sdc) $(BUILD)/5_cts.odb
 	$(OPENROAD) -log $(LOGS)/6_1_global_route.log flow/global_route.tcl
 
-$(BUILD)/6_2_route.odb: flow/detail_route.tcl flow/route_common.tcl $(FLOW_COMMON) $(BUILD)/6_1_global_route.odb
+$(BUILD)/6_2_route.odb: $(call in,flow/detail_route.tcl flow/route_common.tcl $(FLOW_COMMON)) $(BUILD)/6_1_global_route.odb
 	$(OPENROAD) -log $(LOGS)/6_2_route.log flow/detail_route.tcl
 
 # Timing repair on the routed database: a functional round, then shift hold
 ECO_SCRIPTS := flow/eco.tcl flow/extract.tcl flow/extract_stage.tcl flow/route_common.tcl flow/report.tcl
 
-$(BUILD)/6_3_eco.odb: $(ECO_SCRIPTS) $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/6_2_route.odb
+$(BUILD)/6_3_eco.odb: $(call in,$(ECO_SCRIPTS) $(FLOW_COMMON) $(SDC_FILES)) $(BUILD)/6_2_route.odb
 	EXTRACT_IN=$(BUILD)/6_2_route.odb EXTRACT_PREFIX=$(BUILD)/6_3_eco_input \
 	  $(OPENROAD) -log $(LOGS)/6_3_eco_extract.log flow/extract_stage.tcl
 	ECO_IN=$(BUILD)/6_2_route.odb ECO_OUT=$@ ECO_MODE=func ECO_TAG=6_3_eco \
 	  $(OPENROAD) -log $(LOGS)/6_3_eco.log flow/eco.tcl
 
-$(BUILD)/6_4_eco.odb: $(ECO_SCRIPTS) $(FLOW_COMMON) $(SDC_FILES) $(BUILD)/6_3_eco.odb
+$(BUILD)/6_4_eco.odb: $(call in,$(ECO_SCRIPTS) $(FLOW_COMMON) $(SDC_FILES)) $(BUILD)/6_3_eco.odb
 	EXTRACT_IN=$(BUILD)/6_3_eco.odb EXTRACT_PREFIX=$(BUILD)/6_4_eco_input \
 	  $(OPENROAD) -log $(LOGS)/6_4_eco_extract.log flow/extract_stage.tcl
 	ECO_IN=$(BUILD)/6_3_eco.odb ECO_OUT=$@ ECO_MODE=shift ECO_TAG=6_4_eco \
 	  $(OPENROAD) -log $(LOGS)/6_4_eco.log flow/eco.tcl
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
-$(BUILD)/6_final.odb: flow/finish.tcl flow/extract.tcl flow/report.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/6_4_eco.odb
+$(BUILD)/6_final.odb: $(call in,flow/finish.tcl flow/extract.tcl flow/report.tcl $(FLOW_COMMON) constraints/func.sdc) $(BUILD)/6_4_eco.odb
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl
 
 # Hand-off views: abstract, timing model at each corner, netlist, parasitics
 # and constraints, under $(BUILD)/views
 views: $(BUILD)/views/$(DESIGN).lef
 
-$(BUILD)/views/$(DESIGN).lef: flow/views.tcl $(FLOW_COMMON) flow/extract.tcl constraints/func.sdc $(BUILD)/6_final.odb
+$(BUILD)/views/$(DESIGN).lef: $(call in,flow/views.tcl $(FLOW_COMMON) flow/extract.tcl constraints/func.sdc) $(BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/views
 	VIEW=slow $(OPENROAD) -log $(LOGS)/views_slow.log flow/views.tcl
 	VIEW=fast $(OPENROAD) -log $(LOGS)/views_fast.log flow/views.tcl
