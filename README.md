@@ -128,7 +128,10 @@ Stage targets: `make synth`, `make scan`, `make floorplan`, `make place`,
 `make gds` (each saves its database under `build/flow/`), `make views`,
 `make test`, `make early`, `make measure` (the project's own target
 measurements) and `make measure-cases` (each of those scripts on its bad
-input, which must fail). A run repeats exactly for a given thread count;
+input, which must fail). A stage is redone when the content of one of its
+inputs changes, not its date (each input file has a checksum stamp under
+`build/flow/.inputs/`), so a fresh checkout over a kept build folder redoes
+only what changed. A run repeats exactly for a given thread count;
 `THREADS` (default 8) pins it, and the runs of record used 10. Note that
 `make -o` is not passed to the make call inside the `signoff` recipe.
 
