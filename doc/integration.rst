@@ -19,7 +19,7 @@ the counters. The core clock ``clk`` runs at 137.5 MHz (7.27 ns at the slow
 corner, 1.08 V, 125 C). The block is handed over as GDS, an abstract LEF,
 Liberty timing models at the slow and fast corners, the scan-inserted
 netlist, its parasitics and its constraints, all built by ``make views`` from
-the final layout. It is not yet signed off (section 9).
+the final layout of run 011, which passed block sign-off (section 9).
 
 1.1 Outline
 -----------
@@ -32,7 +32,7 @@ the die's south-west corner.
    ====================  ================================================
    Item                  Value
    ====================  ================================================
-   die                   2,113.92 × 1,062.18 µm (2,245,360 µm²)
+   die                   2,113.92 × 1,062.18 µm (2,245,364 µm²)
    core                  2,104.32 × 1,054.62 µm, from (4.80, 3.78) µm
    margins               4.80 µm west and east, 3.78 µm south and north
    SRAM strips           along the south and north edges, inside the core
@@ -46,14 +46,14 @@ the east edge. The floorplan confines the west pins to the stretch between
 the south SRAM strip and the kernel SRAM, 132.56 to 451.92 µm from the south
 edge of the die, and the east pins to the stretch between the gain SRAM and
 the north SRAM strip, 430.42 to 929.62 µm. Within these spans the pins sit in
-the order of the table at a pitch of 0.84 µm. In the abstract of run 010 each
+the order of the table at a pitch of 0.84 µm. In the abstract of run 011 each
 pin is a 0.72 × 0.20 µm rectangle at the die edge, and the pin centres lie at
 the places given below. The abstract holds the exact place of every pin.
 
 .. table:: Signal pins by interface
 
    =====================  ==================================================  =====  ====  ================================
-   Interface              Ports                                               Pins   Edge  Run 010 place (µm from south)
+   Interface              Ports                                               Pins   Edge  Run 011 place (µm from south)
    =====================  ==================================================  =====  ====  ================================
    input stream           ``in_valid``, ``in_data[63:0]``                     65     west  313.32 to 367.08
    clocks and resets      ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``      4      west  367.92 to 370.44
@@ -92,7 +92,7 @@ used as follows.
    ====================  ==============================================  ============================
 
 The SoC connects to the stripes from TopMetal2 and routes nothing else over
-the block. In the abstract of run 010 each layer from Metal1 to TopMetal1
+the block. In the abstract of run 011 each layer from Metal1 to TopMetal1
 carries one obstruction that covers the whole die, from (0, 0) to
 (2,113.92, 1,062.18) µm, so no strip along an edge is left open. The
 signal pins lie at the die edge inside the Metal3 obstruction and are
@@ -101,13 +101,13 @@ reached from outside the outline.
 2. Static IR drop
 =================
 
-Sign-off computed the static IR drop of run 010 at the typical corner
+Sign-off computed the static IR drop of run 011 at the typical corner
 (1.20 V), with each instance's power from the workload run (section 8) and
 every TopMetal1 stripe of the net held at the ideal supply along its whole
 length. The drop of the block adds to the drop of the SoC grid, so the SoC
 may use only what the block leaves of the 3% limit of each rail.
 
-.. table:: Static IR drop, run 010
+.. table:: Static IR drop, run 011
 
    =====  =========================  ======================  ======================
    Rail   Worst drop in the block    Share of the 3% limit   Left to the SoC
@@ -138,7 +138,7 @@ the constraints time them as one synchronous pair.
    =============  ===============  ============  ===============  ==================
 
 ``make measure-clock`` measured the clock arrival at every register of the
-final layout of run 010 with its extracted parasitics, in the functional
+final layout of run 011 with its extracted parasitics, in the functional
 mode. The tables give the earliest, mean and latest arrival after the edge
 at the block's clock pin, and the skew between the earliest and the latest,
 for each branch below a root clock gate. The registers behind no root gate
@@ -146,39 +146,39 @@ are listed as free. The SRAM clock pins are tapped ahead of the registers
 that launch their inputs (specification, section 8.3), so they are listed
 apart and left out of the register skew.
 
-.. table:: Clock arrival at the slow corner, run 010 (ns)
+.. table:: Clock arrival at the slow corner, run 011 (ns)
 
    ==================================  ===============  ==============  ==============  ==============  ==============
    Branch                              Sinks            Earliest        Mean            Latest          Skew
    ==================================  ===============  ==============  ==============  ==============  ==============
-   ``clk``, all registers              5,925            2.319           2.564           2.868           0.549         
-   ``clk``, below ``u_pipe_gate``      3,009            2.319           2.477           2.660           0.342         
-   ``clk``, below the table gate       1,060            2.393           2.551           2.684           0.292         
-   ``clk``, free registers             1,856            2.510           2.711           2.868           0.358         
-   ``clk``, SRAM clock pins            8                2.006           2.219           2.418           0.412         
-   ``cfg_clk``, all registers          84               2.557           2.601           3.026           0.469         
+   ``clk``, all registers              5,925            2.360           2.604           2.918           0.557         
+   ``clk``, below ``u_pipe_gate``      3,009            2.360           2.517           2.722           0.361         
+   ``clk``, below the table gate       1,060            2.421           2.586           2.712           0.291         
+   ``clk``, free registers             1,856            2.537           2.756           2.918           0.381         
+   ``clk``, SRAM clock pins            8                2.044           2.247           2.443           0.399         
+   ``cfg_clk``, all registers          84               2.562           2.604           3.025           0.463         
    ==================================  ===============  ==============  ==============  ==============  ==============
 
-.. table:: Clock arrival at the fast corner, run 010 (ns)
+.. table:: Clock arrival at the fast corner, run 011 (ns)
 
    ==================================  ===============  ==============  ==============  ==============  ==============
    Branch                              Sinks            Earliest        Mean            Latest          Skew
    ==================================  ===============  ==============  ==============  ==============  ==============
-   ``clk``, all registers              5,925            1.009           1.119           1.286           0.277         
-   ``clk``, below ``u_pipe_gate``      3,009            1.009           1.081           1.198           0.189         
-   ``clk``, below the table gate       1,060            1.044           1.115           1.173           0.129         
-   ``clk``, free registers             1,856            1.079           1.184           1.286           0.207         
-   ``clk``, SRAM clock pins            8                0.882           0.977           1.053           0.171         
-   ``cfg_clk``, all registers          84               1.125           1.145           1.311           0.187         
+   ``clk``, all registers              5,925            1.022           1.134           1.287           0.265         
+   ``clk``, below ``u_pipe_gate``      3,009            1.022           1.093           1.224           0.202         
+   ``clk``, below the table gate       1,060            1.058           1.126           1.180           0.121         
+   ``clk``, free registers             1,856            1.092           1.205           1.287           0.195         
+   ``clk``, SRAM clock pins            8                0.893           0.989           1.068           0.175         
+   ``cfg_clk``, all registers          84               1.130           1.148           1.309           0.179         
    ==================================  ===============  ==============  ==============  ==============  ==============
 
 The table gate is ``u_tables.u_clock_gate``. Sign-off holds every port
 register to within 0.5 ns (``clk``) and 0.6 ns (``cfg_clk``) of its clock's
-mean arrival. At the slow corner run 010 gave 0.170 ns over 148 port
-registers of ``clk`` and 0.425 ns over 79 of ``cfg_clk``, and at the fast
-corner 0.082 ns and 0.167 ns. The worst clock-pin slew at the typical
-corner was 187.7 ps at ``u_tables.read_gain[1]``, over the limit of 150 ps
-(section 9); every other clock pin was within it.
+mean arrival. At the slow corner run 011 gave 0.153 ns over 148 port
+registers of ``clk`` and 0.421 ns over 79 of ``cfg_clk``, and at the fast
+corner 0.071 ns and 0.161 ns. The worst clock-pin slew at the typical
+corner was 137.58 ps at ``u_frame_store.capture_word[49]``, within the
+limit of 150 ps, and none of the 6,009 clock pins exceeded it.
 
 The SoC tree must allow for the following:
 
@@ -186,24 +186,24 @@ The SoC tree must allow for the following:
   above, and sign-off, take the pin as driven by an sg13g2_buf_4. The
   Liberty models carry the insertion as the clock-tree path of the pin,
   written with no driving cell on the clock pins, so that the SoC's own
-  tree adds its delay to the pin once: the slow model of run 010 gives
-  1.776 to 2.638 ns for ``clk`` and the fast model 0.812 to 1.214 ns. The
+  tree adds its delay to the pin once: the slow model of run 011 gives
+  1.782 to 2.655 ns for ``clk`` and the fast model 0.813 to 1.206 ns. The
   SoC's driver into the pin's capacitance shifts every arrival above, and
   a driver weaker than sg13g2_buf_4 slows them by more than the model
   shows, since its clock-tree path does not depend on the pin's slew.
 * Port budgets count from the mean arrival (section 4). The SoC registers
   that exchange data with the block should see the clock edge when the
-  block's registers see it on average, which for ``clk`` is 2.564 ns after
-  the pin at slow and 1.119 ns at fast. The mean moves by 1.445 ns between
+  block's registers see it on average, which for ``clk`` is 2.604 ns after
+  the pin at slow and 1.134 ns at fast. The mean moves by 1.470 ns between
   the corners, and whatever part of that move the SoC tree does not follow
   is taken from the port budgets.
-* The clock pins load the SoC tree with 0.1287 pF (``clk``) and 0.0114 pF
-  (``cfg_clk``) at slow, and 0.1129 pF and 0.0119 pF at fast, as the
-  Liberty models of run 010 give them.
-* In the shift mode both pins must receive the tester's clock in phase. The
-  block's own means differ by 0.037 ns at slow and 0.026 ns at fast. The
-  phase difference between the two pins that the lockup latch tolerates
-  has not been measured.
+* The clock pins load the SoC tree with 0.1492 pF (``clk``) and 0.0113 pF
+  (``cfg_clk``) at slow, and 0.1290 pF and 0.0118 pF at fast, as the
+  Liberty models of run 011 give them.
+* In the shift mode both pins must receive the tester's clock in phase. At
+  slow the block's two means are both 2.604 ns, and at fast they differ by
+  0.014 ns. The phase difference between the two pins that the lockup latch
+  tolerates has not been measured.
 
 4. Port timing
 ==============
@@ -242,29 +242,29 @@ period, and their hold is not checked. ``scan_en`` and ``test_mode`` are held
 at 0 in the functional mode and at 1 in the shift mode, so no path from them
 is timed.
 
-Sign-off timed the layout of run 010 with extracted parasitics in both modes.
+Sign-off timed the layout of run 011 with extracted parasitics in both modes.
 The worst slack of each interface is given below, setup and hold at the slow
 and the fast corner. The bounded ports show their slack against the bound.
 
-.. table:: Worst port slack, run 010 (ns)
+.. table:: Worst port slack, run 011 (ns)
 
    =====================  =====  ===========  ===========  ===========  ===========
    Ports                  Mode   Setup, slow  Hold, slow   Setup, fast  Hold, fast
    =====================  =====  ===========  ===========  ===========  ===========
-   input stream           func   1.988        0.176        3.267        0.053
-   output stream          func   2.161        0.318        2.945        0.112
-   register port inputs   func   8.520        0.645        9.653        0.215
-   register port outputs  func   8.851        0.415        9.806        0.134
-   ``scan_in``            func   2.439        not checked  5.273        not checked
-   ``scan_out``           func   4.631        not checked  6.237        not checked
-   resets                 func   3.238        not checked  5.549        not checked
-   input stream           shift  27.618       0.176        28.897       0.053
-   output stream          shift  28.491       0.318        29.275       0.112
-   register port inputs   shift  27.520       0.645        28.653       0.215
-   register port outputs  shift  27.851       0.415        28.806       0.134
-   ``scan_in``            shift  27.278       0.517        28.797       0.155
-   ``scan_out``           shift  26.882       0.907        28.431       0.329
-   resets                 shift  24.680       0.330        27.703       0.100
+   input stream           func   1.994        0.198        3.269        0.056
+   output stream          func   2.154        0.326        2.946        0.115
+   register port inputs   func   8.629        0.586        9.690        0.191
+   register port outputs  func   9.056        0.412        9.888        0.135
+   ``scan_in``            func   2.426        not checked  5.266        not checked
+   ``scan_out``           func   4.875        not checked  6.336        not checked
+   resets                 func   3.204        not checked  5.548        not checked
+   input stream           shift  27.624       0.198        28.899       0.056
+   output stream          shift  28.484       0.326        29.276       0.115
+   register port inputs   shift  27.629       0.586        28.690       0.191
+   register port outputs  shift  28.056       0.412        28.888       0.135
+   ``scan_in``            shift  27.334       0.474        28.741       0.134
+   ``scan_out``           shift  27.070       0.955        28.505       0.348
+   resets                 shift  24.622       0.297        27.670       0.092
    =====================  =====  ===========  ===========  ===========  ===========
 
 For the resets in the shift mode, setup includes recovery and hold includes
@@ -329,9 +329,9 @@ straight to the reset pins in place of the synchronized resets, and the
 tester holds both high while shifting. In functional use ``scan_en``,
 ``test_mode`` and ``scan_in`` are held at 0. Each ``scan_out`` pin follows the
 last flop of its chain in functional use too, so it toggles and carries no
-function. The chains of run 010 are listed below.
+function. The chains of run 011 are listed below.
 
-.. table:: Scan chains, run 010
+.. table:: Scan chains, run 011
 
    =====  ===============  ================  ================  ==============  ====================
    Chain  Input            Output            Flops             Lockup latches  Clock domains
@@ -353,9 +353,9 @@ the flow adds for the fanout target (``flow/replicate.tcl``). The lockup latch
 ``clk`` flop. Its gate is the clock of the last ``cfg_clk`` flop, and it is
 transparent while that clock is low, so it holds the last ``cfg_clk`` bit for
 half a cycle. No chain ends on the first stage of a synchronizer. On the
-final layout of run 010 the shift simulation gave the pattern at every
+final layout of run 011 the shift simulation gave the pattern at every
 ``scan_out`` after its chain's length. The worst shift-mode slack was
-17.028 ns of setup at slow (into the lockup latch) and 0.050 ns of hold at
+17.060 ns of setup at slow (into the lockup latch) and 0.050 ns of hold at
 fast.
 
 7. SRAM test and BIST pins
@@ -398,52 +398,75 @@ again.
 
 All power figures are at the typical corner (1.20 V, 25 C), with ``clk`` at
 7.27 ns and ``cfg_clk`` at 20 ns. ``make measure-idle-power`` simulated the
-final netlist of run 010 on the workload case and computed the power over
+final netlist of run 011 on the workload case and computed the power over
 two windows: full load, where one full column of 384 returns leaves on
 consecutive edges while the next column streams in, and idle, a stretch
 with the clocks running and no column in flight. The SRAM figures of the
 windows are those of the kit's typical SRAM models. Sign-off computed the
 average over the whole workload run (362.1 µs), SRAMs included.
 
-.. table:: Power, typical corner, run 010
+.. table:: Power, typical corner, run 011
 
    ==================  ==============  ==========  ==========
    Condition           Standard cells  SRAMs       Total
    ==================  ==============  ==========  ==========
    full load           64.400 mW       25.3 mW     89.7 mW
-   idle                7.316 mW        0.254 mW    7.57 mW
-   workload average    14.85 mW        3.46 mW     18.31 mW
+   idle                7.336 mW        0.254 mW    7.59 mW
+   workload average    14.89 mW        3.46 mW     18.34 mW
    ==================  ==============  ==========  ==========
 
 The idle standard-cell power is 11.4% of the full-load power, against the
 limit of 15%. The limit applies to the standard cells, so the SRAMs are left
-out of the ratio. Of the workload average, the clock network takes 7.75 mW
+out of the ratio. Of the workload average, the clock network takes 7.78 mW
 and leakage 0.014 mW.
 
 9. Open and estimated
 =====================
 
-Every figure that depends on the layout is that of run 010, unless the text
-names another run. The sign-off run of run 010 ended in SIGNOFF FAIL with 27
-checks passed and two failed (lock, frozen, levels, faults and record did
-not apply). Setup in the functional mode was met by 0.067 ns at slow and
-hold by 0.050 ns at fast, no pin exceeded the kit's slew, capacitance or
-fanout limit, DRC found no marker, and every project script passed,
-fanout included (worst flop output 14 loads). DRC and LVS took the SRAM
-macros as black boxes, and DRC did not check density. The block is not
-signed off. The items below are open or rest on estimates.
+Every figure that depends on the layout is that of run 011, unless the text
+names another run. The run record "Run 011: clock-sink buffers, one build,
+sign-off" describes that run. Its sign-off run ended in SIGNOFF PASS with
+29 checks passed and none failed. The lock check did not apply, because
+the run was made from a clone outside the project's folder, and neither did
+the record check, because the run wrote the record. The configuration gives
+the frozen, levels and faults checks nothing to check. Setup in the
+functional mode was met by 0.178 ns at slow and hold by 0.050 ns at fast,
+no pin exceeded the kit's slew, capacitance or fanout limit, no clock pin
+exceeded the slew limit of 150 ps, DRC found no marker, LVS found no open
+or short, and every project script passed, fanout included (worst flop
+output 14 loads). DRC and LVS took the SRAM macros as black boxes, and DRC
+did not check density. The release status of the block is given in the
+README, under Targets and results.
 
-* One register clock pin, ``u_tables.read_gain[1]``, has a slew of 187.7 ps
-  at the typical corner, against the limit of 150 ps. The register hangs on
-  a branch net of the tree, 881 µm from its buffer. The flow now buffers
-  every register that far from its clock net's driver, which run 010's
-  layout predates.
-* LVS crashed in run 010's sign-off run (Magic exited with a segmentation
-  fault at its start, as it does when ``HOME`` is not set, and that run was
-  started without it), and passed 11 of 11 items when run alone on the same
-  layout.
-* Release 1.0 has not been declared, and ``signoff run --release`` has not
-  been run.
+Read back in a timing session (``make read-views``), with an sg13g2_buf_4
+driving the clock pins at the top as in sign-off, the Liberty models of
+run 011 differ from sign-off's port figures as listed below, so ``make
+read-views`` fails on them. The difference is the model's slack less
+sign-off's.
+
+.. table:: Timing models against sign-off, run 011 (ns)
+
+   ==============  ======  ================  ==========  ==========  ==========
+   Item            Corner  Port              Sign-off    Model       Difference
+   ==============  ======  ================  ==========  ==========  ==========
+   output setup    slow    ``out_valid``     2.154       2.2726      +0.1186
+   output hold     slow    ``out_data[28]``  0.32636     0.2863      −0.0400
+   input setup     fast    ``in_data[42]``   3.2688      3.3861      +0.1173
+   output setup    fast    ``out_valid``     2.9456      2.9727      +0.0271
+   output hold     fast    ``out_data[28]``  0.11485     0.1191      +0.0042
+   ==============  ======  ================  ==========  ==========  ==========
+
+The model's worst input setup at fast is at ``in_valid``. The SoC should
+keep that much margin on these ports. The abstract passed every check of
+the read-back. The items below are open or rest on estimates.
+
+* A buffer at the ``clk`` port, described in the run record "Run 012: a
+  buffer at the ``clk`` port", lowers the pin's capacitance to 0.0223 pF at
+  slow and brings the models' output setup at slow within +0.070 ns of
+  sign-off. The input setup at fast stays +0.112 ns off. That layout has
+  not had a full sign-off run.
+* The delay buffers that the clock tree places ahead of the two root clock
+  gates and on the root of ``cfg_clk`` stay as in earlier runs.
 * The static IR drop was computed with the workload's average power, not
   with that of the full-load window. The drop at full load has not been
   computed.
@@ -457,15 +480,6 @@ signed off. The items below are open or rest on estimates.
   not been measured.
 * The phase difference between ``clk`` and ``cfg_clk`` that the lockup
   latch tolerates in the shift mode has not been measured (section 3).
-* Read back in a timing session (``make read-views``), with an
-  sg13g2_buf_4 driving the clock pins at the top as in sign-off, the
-  Liberty models of run 010 differ from sign-off's port figures: setup
-  0.109 ns more on ``out_valid`` at slow and 0.112 ns more on the input
-  stream at fast, 0.024 ns more on ``out_valid`` setup at fast, and hold
-  0.031 ns less on ``out_data`` at slow and 0.007 ns more at fast. A
-  likely cause is that the models' clock-tree arcs do not depend on the
-  slew at the clock pin; that was not measured apart. The SoC should keep
-  that much margin on these ports.
 * The Liberty timing models cover the functional mode only, and the kit's
   fast SRAM model is characterized at −55 C while the cells' is at −40 C, so
   fast-corner figures that involve the SRAMs rest on that model.

@@ -43,6 +43,17 @@ slow corner for setup and the fast corner for hold, in the functional mode.
    010   f18aa92  global route  +0.090    0.000         +0.050      0         —      846,374      ``010_replicated_signoff.rst``
    010   f18aa92  detail route  +0.065    0.000         +0.014      —         0      846,374      ``010_replicated_signoff.rst``
    010   f18aa92  ECO, final    +0.067    0.000         +0.050      —         0      846,929      ``010_replicated_signoff.rst``
+   010   f18aa92  sign-off      +0.067    0.000         +0.050      —         0      847,163      ``010_replicated_signoff.rst``
+   011   1bddcff  placement     +0.176    0.000         −0.145      —         —      705,617      ``011_one_call_signoff.rst``
+   011   1bddcff  clock tree    +0.074    0.000         +0.065      —         —      795,036      ``011_one_call_signoff.rst``
+   011   1bddcff  global route  +0.076    0.000         +0.051      0         —      846,454      ``011_one_call_signoff.rst``
+   011   1bddcff  detail route  +0.175    0.000         +0.002      —         0      846,454      ``011_one_call_signoff.rst``
+   011   1bddcff  ECO, final    +0.178    0.000         +0.050      —         0      847,025      ``011_one_call_signoff.rst``
+   011   1bddcff  sign-off      +0.178    0.000         +0.050      —         0      847,259      ``011_one_call_signoff.rst``
+   012   1bddcff  clock tree    +0.082    0.000         +0.065      —         —      795,036      ``012_clock_port_buffer.rst``
+   012   1bddcff  global route  +0.069    0.000         +0.051      0         —      846,305      ``012_clock_port_buffer.rst``
+   012   1bddcff  detail route  +0.161    0.000         +0.014      —         0      846,305      ``012_clock_port_buffer.rst``
+   012   1bddcff  ECO, final    +0.160    0.000         +0.051      —         0      846,762      ``012_clock_port_buffer.rst``
    ====  =======  ============  ========  ============  ==========  ========  =====  ===========  =================================
 
 Area is the standard-cell area without the macros. Run 002's first row is
@@ -54,4 +65,6 @@ estimates or extracts wires with sign-off's capacitance scale (1.12 at slow,
 rounds. Run 007's global-route row is its build folder ``flow7c`` (every
 fix of the run, from ``flow7``'s clock tree). Run 008's commit is the flow
 of its final layout; its stages up to the functional ECO round ran at
-``a288865``, whose scripts for those stages are the same.
+``a288865``, whose scripts for those stages are the same. Run 012 is run
+011's flow with the clock-port buffer that its record gives, which is not
+in the flow of release 1.0.

@@ -11,52 +11,50 @@ a 50 MHz configuration port.
 
 <img src="runs/layout_routed.png" alt="Routed layout" width="480">
 
-The picture is the final layout of run 010 (`build/flow/6_final.def`): the
+The picture is the final layout of run 011 (`build/flow/6_final.def`): the
 north and south SRAM strips of the frame store, the turned kernel SRAM at
 the north-west corner, the turned gain SRAM at the south-east corner, and
 the standard cells between them, routed on Metal1 to Metal5.
 
 ## Targets and results
 
-The block is **not signed off**. `signoff run signoff/cuillin_ical.toml
---record` on run 010's final database and GDS ended in **SIGNOFF FAIL**
-with 27 checks passed and two failed: `clocks`, since one register clock
-pin (`u_tables.read_gain[1]`) has a slew of 187.7 ps at the typical corner
-against 150 ps, and `lvs`, since Magic crashed at its start: the run was
-started with `HOME` unset, under which Magic stops with a segmentation
-fault, and the same check run alone on the same layout with `HOME` set
-passed (0 opens, 0 shorts). Every script of `make measure` passed on that
-layout, the fanout target included. The figures below
-come from run 010 (`runs/010_replicated_signoff.rst`: RTL of commit
-`fa0fc01`, flow of commit `f18aa92`); each names the check or script that
+The block is **signed off**: `make signoff THREADS=10 SIGNOFF_CORES=6` in a
+fresh clone of commit `ecced18`, over run 011's build folder, ended in
+**SIGNOFF PASS** (29 checks passed, none failed; lock, frozen, levels,
+faults and record not applicable in that run), and every script of `make
+measure` passed on the final layout, each failing on its bad input in the
+same call. RELEASE_LINE The figures below come from run 011
+(`runs/011_one_call_signoff.rst`: RTL of commit `fa0fc01`, flow of commit
+`1bddcff`, views of commit `ecced18`); each names the check or script that
 printed it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Column throughput (`FIGURE column_cycles`) | at most 385 cycles | 384 | bench, workload run |
 | Latency, frame-store read to output | one value, at most 20 | 16 for all 5,376 returns | `make measure-latency` |
-| Setup, functional, slow corner, 7.27 ns | WNS ≥ 0 at sign-off | +0.067 ns (fast +2.945, typical +2.663) | sign-off `slack` |
-| Setup, shift mode | WNS ≥ 0 | +17.028 ns at slow | sign-off `slack` |
-| Hold, both modes, every corner | WNS ≥ 0 at sign-off | +0.050 ns at fast (slow +0.155) | sign-off `slack` |
+| Setup, functional, slow corner, 7.27 ns | WNS ≥ 0 at sign-off | +0.178 ns (typical +2.661, fast +2.946) | sign-off `slack` |
+| Setup, shift mode | WNS ≥ 0 | +17.060 ns at slow | sign-off `slack` |
+| Hold, both modes, every corner | WNS ≥ 0 at sign-off | +0.050 ns at fast (slow +0.167) | sign-off `slack` |
 | Slew, capacitance, fanout (kit limits, 8 on clocks too) | no pin over | none over, 19 of 19 items | sign-off `electrical` |
-| Hold-buffer area | under 8% of cell area | 1.66% (863 cells) | `make measure-hold` |
+| Hold-buffer area | under 8% of cell area | 1.67% (865 cells) | `make measure-hold` |
 | Fanout per flop through buffer trees | at most 16 | 14, 0 of 6,376 flop outputs over 16 | `make measure-fanout` on the final layout |
 | Idle power ratio | at most 15% | 11.4% (macros excluded) | `make measure-idle-power` on the final layout |
 | Start utilization | 54% | 54.2% | `make measure-utilization` |
 | Die area (fixed at RTL freeze) | at most 2,250,000 µm² | 2,245,364 µm² (2,113.92 × 1,062.18 µm) | sign-off `goals` |
-| Cells, final | about 32,000 (ceiling 64,000) | 47,470 without fill, 846,929 µm² | flow report `6_final` |
+| Cells, final | about 32,000 (ceiling 64,000) | 47,471 without fill, 847,025 µm² | flow report `6_final` |
 | Scan | eight balanced chains | 8 chains of 751 through 6,008 flops; shift simulation passes on the final layout | `make measure-scan` |
 | Four-state run | no unknown control output after reset | 0 unknown samples in 86,240 | `make measure-unknown` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
 | Coverage | 90% lines and branches | 100% lines, 99.3% branches | sign-off `coverage` |
 | DRC, antennas | clean | 0 DRC markers (862 rules), 0 antenna nets | sign-off `drc`, `antenna` |
-| LVS | clean | **crashed** in the full run (Magic, exit −11, `HOME` unset); 0 opens, 0 shorts when run alone on the same layout | sign-off `lvs` |
+| LVS | clean | 0 opens, 0 shorts (127,283 instances, 47,966 nets, 233 ports) | sign-off `lvs` |
 | Static IR drop | 3% per rail | 0.086% VDD, 0.084% VSS | sign-off `ir` |
-| Power, workload | — | 18.31 mW at typical (clock 7.75 mW, SRAMs 3.46 mW) | sign-off `power` |
-| Clock-pin slew | 150 ps | **187.7 ps** at `u_tables.read_gain[1]` (1 of 6,009 pins over) | sign-off `clocks` |
-| Port skew | 0.5 ns (`clk`), 0.6 ns (`cfg_clk`) | 0.170 and 0.425 ns at slow | sign-off `clocks` |
-| Clock insertion, slow (earliest, mean, latest) | — | `clk` 2.319, 2.564, 2.868 ns; `cfg_clk` 2.557, 2.601, 3.026 ns | `make measure-clock` |
-| Clock insertion, fast | — | `clk` 1.009, 1.119, 1.286 ns; `cfg_clk` 1.125, 1.145, 1.311 ns | `make measure-clock` |
+| Power, workload | — | 18.34 mW at typical (clock 7.78 mW, SRAMs 3.46 mW) | sign-off `power` |
+| Clock-pin slew | 150 ps | 137.6 ps at `u_frame_store.capture_word[49]`, 0 of 6,009 pins over | sign-off `clocks` |
+| Port skew | 0.5 ns (`clk`), 0.6 ns (`cfg_clk`) | 0.153 and 0.421 ns at slow | sign-off `clocks` |
+| Clock insertion, slow (earliest, mean, latest) | — | `clk` 2.360, 2.604, 2.918 ns; `cfg_clk` 2.562, 2.604, 3.025 ns | `make measure-clock` |
+| Clock insertion, fast | — | `clk` 1.022, 1.134, 1.287 ns; `cfg_clk` 1.130, 1.148, 1.309 ns | `make measure-clock` |
+| Hand-off views | rebuilt equal | LEF equal, both Liberty models 0 entries differ | sign-off `rebuilt` |
 
 ## Repository
 
@@ -107,20 +105,22 @@ shift-mode ECO round on the routed layout, the final database and the GDS),
 writes the hand-off views, runs the project's own scripts on the final
 layout and each on its bad input, and then `signoff run
 signoff/cuillin_ical.toml --record` (both modes, the slow, typical and fast
-corners), which writes `runs/signoff.csv`. Run 010's stages took about
-2 hours 15 minutes on ten threads to the final layout, most of it in global
-and detailed routing, the project's scripts and their cases about
-25 minutes, and the sign-off run 75 minutes, most of it in its DRC. The
+corners), which writes `runs/signoff.csv`. Run 011's stages took 1 hour
+45 minutes on ten threads to the views, most of it in global and detailed
+routing and the ECO rounds, the project's scripts and their cases
+41 minutes, and the sign-off run 64 minutes, most of it in its DRC. The
 `[[rebuilt]]` check compares the committed views with the ones the run
 builds, so it passes only when the committed views came from the same
-flow, RTL and thread count.
+flow, RTL and thread count. Run 011 was built with `make gds views` first,
+its views committed, and `make signoff` then called in a fresh clone of
+that commit over the same build folder, which redid no stage.
 
 After it, `make read-views` reads the views back as an integrator would
 (the abstract in a floorplan session, each timing model in a timing session
 of its own, compared with the sign-off run's port figures), and `make
-read-views-case` shows that a moved pin is refused. On run 010 the abstract
+read-views-case` shows that a moved pin is refused. On run 011 the abstract
 passed every check, and the timing models differed from sign-off's port
-figures by −31 to +112 ps (`runs/010_replicated_signoff.rst`), so `make
+figures by −40 to +119 ps (`runs/011_one_call_signoff.rst`), so `make
 read-views` fails on them.
 
 Stage targets: `make synth`, `make scan`, `make floorplan`, `make place`,
@@ -137,65 +137,51 @@ only what changed. A run repeats exactly for a given thread count;
 
 ## Status
 
-The figures in this README come from run 010
-(`runs/010_replicated_signoff.rst`): the RTL of commit `fa0fc01` and the
-flow of commit `f18aa92`. The committed views came from that run
-(commit `db4fe1b`), and `runs/signoff.csv` was written by its sign-off run.
-The RTL freeze was declared at commit `24d6529`; the one RTL change after
-it (commit `fa0fc01`, registered pulse-width reads) names run 006's sign-off
-report as its reason. The flow after run 010 (commit `46cc1d7`,
-`flow/cts.tcl`) adds a buffer beside each register far from its clock net's
-driver; it has been run to global routing on run 010's placement, not to
-GDS.
+The figures in this README come from run 011
+(`runs/011_one_call_signoff.rst`): the RTL of commit `fa0fc01`, the flow of
+commit `1bddcff`, the views of commit `ecced18`; `runs/signoff.csv` and the
+layout picture were written from that run (commit `b7895e0`). The RTL freeze
+was declared at commit `24d6529`; the one RTL change after it (commit
+`fa0fc01`, registered pulse-width reads) names run 006's sign-off report as
+its reason.
+
+RELEASE_STATUS
 
 Closed:
 - specification, interface, integration datasheet and review findings (R1
   to R8, C1 to C4, F1 to F4), each with the run that covers it
 - reference model; RTL of every unit at full size; the testbench with its
   runs, all passing; coverage and mutants above their bars, in CI
+- sign-off: SIGNOFF PASS on run 011's layout from one `make signoff` in a
+  fresh clone, with every project script passing (run 011)
 - setup and hold in both modes at every corner, and every slew,
-  capacitance and fanout pin within the kit's limits, at sign-off (run 010)
+  capacitance and fanout pin within the kit's limits (run 011)
+- clock-pin slew: the flow buffers each register more than 300 µm from its
+  clock net's driver (`flow/cts.tcl`); the worst pin is 137.6 ps against
+  150 (run 011; run 010 had 187.7 ps at `u_tables.read_gain[1]`)
+- LVS inside the full sign-off run (run 011; it had crashed in run 010 for
+  want of `HOME`)
 - fanout: the flow copies each register with more than 13 loads after
-  synthesis and shares its loads out (`flow/replicate.tcl`, run 009); on run
-  010's final layout the worst flop output drives 14 loads, against 16
-- global routing and detailed routing agree: +0.090 against +0.065 ns at
-  slow in run 010 (run 006: −0.138 against −2.471 ns)
-- every script of `make measure` passes on run 010's final layout, each
-  seen to fail on its bad input in the same make call
+  synthesis and shares its loads out (`flow/replicate.tcl`, run 009); the
+  worst flop output of run 011 drives 14 loads, against 16
+- global routing and detailed routing agree within the aim of 0.2 ns:
+  +0.076 against +0.175 ns at slow in run 011 (run 006: −0.138 against
+  −2.471 ns)
 - the outline, fixed at RTL freeze (die 2,245,364 µm², goal at most
   2,250,000)
-- hand-off views: `make views`; the abstract LEF and both Liberty models
-  are committed under `views/`, and sign-off's `rebuilt` check held them to
-  the ones run 010 built
+- hand-off views: the abstract LEF and both Liberty models are committed
+  under `views/`, and sign-off's `rebuilt` check held them to the ones run
+  011 built; the abstract passes every check of `make read-views`
 
 Open:
-- **clock-pin slew**: `u_tables.read_gain[1]` hangs on a branch net of the
-  tree 881 µm from its buffer, and its clock pin's slew is 187.7 ps at the
-  typical corner against 150 (run 010). The flow now buffers registers over
-  300 µm from their clock net's driver (13 registers, 7 buffers on run 010's
-  placement, with the same clock tree slack; at global route the estimated
-  slew of that pin fell from 0.234 to under 0.1 ns at slow); not yet
-  through detailed routing and sign-off. The next worst pin,
-  `u_frame_store.capture_word[48]` (0.164 ns estimated at slow), sits on a
-  branch net 228 µm from its buffer and is not taken by the new step; it
-  passed sign-off in run 010.
-- the committed views are run 010's; a run of the current flow builds a
-  different layout, so its `rebuilt` check fails until views from a run of
-  the same flow are committed.
-- **LVS** crashed in run 010's sign-off run: Magic stops with a
-  segmentation fault at its start when `HOME` is not set, and that run was
-  started with `env -u HOME`. Run alone on the same layout with `HOME` set it
-  passed. The Makefile now exports an empty `HOME` when none is set; LVS
-  has not yet passed inside a full sign-off run of this layout.
-- `make signoff` as one call from a clean checkout: run 010 stopped in the
-  functional ECO round (RSZ-0074 in the slew repair after hold repair,
-  removed in `f18aa92`) and was finished by a second call from the routed
-  database.
-- `signoff run --release` has not been run, and release 1.0 is not
-  declared.
-- the Liberty models differ from sign-off's port figures by −31 to +112 ps
-  (`make read-views` fails on them; run 010's record)
+- the Liberty models differ from sign-off's port figures by −40 to
+  +119 ps (`make read-views` fails on them; run 011's record). A buffer at
+  the `clk` port (run 012, `runs/012_clock_port_buffer.rst`) lowers the
+  pin's capacitance from 0.149 to 0.022 pF at slow and the output setup
+  difference at slow from +0.119 to +0.070 ns; the input setup at fast stays
+  0.112 ns off, for a cause not yet traced.
 - the padding of the clock tree (buffers ahead of the root gates and on
   `cfg_clk`'s root, which aligns the two domains for shift-mode hold) stays
-  as it is: it cost 0.08% of the cell area in run 008, and the root gates'
-  placement away from the clock port was not traced
+  as it is; it cost 0.08% of the cell area in run 008
+- detailed routing gave 0.1 ns more setup slack than global routing in run
+  011, for a cause not traced
