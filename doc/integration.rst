@@ -435,8 +435,9 @@ no pin exceeded the kit's slew, capacitance or fanout limit, no clock pin
 exceeded the slew limit of 150 ps, DRC found no marker, LVS found no open
 or short, and every project script passed, fanout included (worst flop
 output 14 loads). DRC and LVS took the SRAM macros as black boxes, and DRC
-did not check density. The release status of the block is given in the
-README, under Targets and results.
+did not check density. The release run on this layout (``signoff run
+--release``) ended in SIGNOFF PASS with 31 checks passed, and the block is
+released as 1.0 from it.
 
 Read back in a timing session (``make read-views``), with an sg13g2_buf_4
 driving the clock pins at the top as in sign-off, the Liberty models of
@@ -456,7 +457,14 @@ sign-off's.
    output hold     fast    ``out_data[28]``  0.11485     0.1191      +0.0042
    ==============  ======  ================  ==========  ==========  ==========
 
-The model's worst input setup at fast is at ``in_valid``. The SoC should
+The model's worst input setup at fast is at ``in_valid``. The causes were
+traced on run 011 (its run record): the models' arcs carry no OCV derate,
+the scalar clock arcs leave out the slow edge of the ``clk`` pin's
+capacitance, and the read-back counts the output load twice. Sign-off, for
+its part, counts the port budgets from the late arrival of the register
+nearest the mean (0.130 ns after the mean at slow, 0.057 ns at fast), so
+its output setup figures are optimistic by that much against the budgets
+of section 4. The SoC should
 keep that much margin on these ports. The abstract passed every check of
 the read-back. The items below are open or rest on estimates.
 

@@ -146,9 +146,76 @@ The models give the ``clk`` pin 0.1492 pF at slow (run 010: 0.1287), the
 wire from the port to the tree's root buffer at the die's middle. Run 012
 (``012_clock_port_buffer.rst``) puts a buffer at the port.
 
+Cause of the differences
+------------------------
+
+Two of the differences were traced term by term in OpenROAD sessions on
+this run's final database and SPEF, set up as sign-off's timing run and as
+the read-back's top; both reproduced the figures above to the last digit.
+The sessions were not kept in the repository.
+
+.. table:: Model slack less sign-off's, by term (ns)
+
+   ==========================================  ===========================  =========================
+   Term                                        ``in_data[42]`` setup, fast  ``out_valid`` setup, slow
+   ==========================================  ===========================  =========================
+   no OCV derate in the model's arcs           +0.085                       +0.179
+   sign-off's budget reference                 +0.057                       −0.130
+   clock-port slew left out of the clock arcs  +0.021                       +0.096
+   read-back's port driver and wire            −0.011                       +0.001
+   output load counted twice in the read-back  —                            −0.026
+   total                                       +0.132                       +0.119
+   ==========================================  ===========================  =========================
+
+``write_timing_model`` wrote the same Liberty with the block's 0.95 and 1.05
+derates, with OCV set explicitly and with every derate at 1.0, so the
+model's arcs are nominal, while ``scripts/read_views.tcl`` takes them as
+derated. The models were written with 0.020 pF on the outputs, which their
+first table point already holds, and the read-back adds the same load
+again. The ``clk`` pin's slow edge from sign-off's ``sg13g2_buf_4`` into
+0.149 pF (0.259 ns at ``clkbuf_0_clk/A`` at slow, against 0.056 ns with no
+driver) is not in the scalar clock arcs.
+
+tool: sign-off counts the port budgets from the register nearest the mean
+arrival, whose late arrival under OCV it then takes (2.7345 ns at slow
+against the mean of 2.6043 that its report gives; 1.1906 against 1.1339 at
+fast). This makes its input setup figures 0.057 to 0.130 ns more
+pessimistic than the mean-based budgets of the integration notes, and its
+output setup figures as much more optimistic. The output setup slack at
+slow with the mean as reference is 2.154 − 0.130 = 2.024 ns, so no port
+budget depends on it.
+
+Not yet done: writing the models with the derates in their arcs, the clock
+ports driven as sign-off drives them and no output load, and a read-back
+that takes sign-off's reference offset out before it compares. Hold, the ``cfg_clk`` ports and the
+typical corner were not traced.
+
+Release run
+===========
+
+With ``runs/signoff.csv`` and the layout picture committed (``b7895e0``),
+``signoff run signoff/cuillin_ical.toml --release -j 8 -D build=<run 011's
+build folder> --out build/signoff/release`` was run from the project's
+folder at 19:01 and ended at 19:26::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 191 s
+   PASS  clocks       16 of 16 items passed, 327 s
+   PASS  lvs          11 of 11 items passed, 1006 s
+   PASS  drc          3 of 3 items passed, 1035 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS cuillin_ical: 31 passed; not applicable: frozen, levels, faults
+
+Every other check passed as in the make call's run. This is release 1.0.
+The README, the integration notes and these run records were being
+written in the same folder while it ran; the configuration names none of
+them.
+
 Open after this run
 ===================
 
-* the timing models' differences from sign-off's port figures (above);
+* the timing models' differences from sign-off's port figures (above), with
+  their causes traced and the fix not yet made;
 * the clock tree's padding ahead of the root gates and on ``cfg_clk``,
   as in run 010.

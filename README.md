@@ -23,7 +23,10 @@ fresh clone of commit `ecced18`, over run 011's build folder, ended in
 **SIGNOFF PASS** (29 checks passed, none failed; lock, frozen, levels,
 faults and record not applicable in that run), and every script of `make
 measure` passed on the final layout, each failing on its bad input in the
-same call. RELEASE_LINE The figures below come from run 011
+same call. `signoff run signoff/cuillin_ical.toml --release` on the same
+layout, from the project's folder at commit `b7895e0`, ended in **SIGNOFF
+PASS** as well (31 checks passed, lock, rebuilt and record among them), and
+the block is released as **1.0**. The figures below come from run 011
 (`runs/011_one_call_signoff.rst`: RTL of commit `fa0fc01`, flow of commit
 `1bddcff`, views of commit `ecced18`); each names the check or script that
 printed it.
@@ -115,6 +118,12 @@ flow, RTL and thread count. Run 011 was built with `make gds views` first,
 its views committed, and `make signoff` then called in a fresh clone of
 that commit over the same build folder, which redid no stage.
 
+The release check is `signoff run signoff/cuillin_ical.toml --release`
+on the same build folder (25 minutes on eight jobs for run 011); it
+compares the limits with the locked ones and `runs/signoff.csv` with the
+run's figures, so it is run from the project's folder after the record is
+committed.
+
 After it, `make read-views` reads the views back as an integrator would
 (the abstract in a floorplan session, each timing model in a timing session
 of its own, compared with the sign-off run's port figures), and `make
@@ -145,7 +154,12 @@ was declared at commit `24d6529`; the one RTL change after it (commit
 `fa0fc01`, registered pulse-width reads) names run 006's sign-off report as
 its reason.
 
-RELEASE_STATUS
+**Release 1.0** is run 011's layout with the files of commit `b7895e0`:
+`signoff run signoff/cuillin_ical.toml --release`, from the project's
+folder at that commit with `build` set to run 011's build folder, ended in
+SIGNOFF PASS with 31 checks passed (frozen, levels and faults not
+applicable) in 25 minutes on eight jobs (`runs/011_one_call_signoff.rst`).
+The commits after `b7895e0` that declare it change documents only.
 
 Closed:
 - specification, interface, integration datasheet and review findings (R1
@@ -169,17 +183,27 @@ Closed:
   −2.471 ns)
 - the outline, fixed at RTL freeze (die 2,245,364 µm², goal at most
   2,250,000)
+- release 1.0: `signoff run --release` passed on run 011's layout at
+  commit `b7895e0`
 - hand-off views: the abstract LEF and both Liberty models are committed
   under `views/`, and sign-off's `rebuilt` check held them to the ones run
   011 built; the abstract passes every check of `make read-views`
 
 Open:
 - the Liberty models differ from sign-off's port figures by −40 to
-  +119 ps (`make read-views` fails on them; run 011's record). A buffer at
-  the `clk` port (run 012, `runs/012_clock_port_buffer.rst`) lowers the
-  pin's capacitance from 0.149 to 0.022 pF at slow and the output setup
-  difference at slow from +0.119 to +0.070 ns; the input setup at fast stays
-  0.112 ns off, for a cause not yet traced.
+  +119 ps (`make read-views` fails on them). The causes were traced on run
+  011 (its record): the models' arcs carry no OCV derate, the clock arcs
+  leave out the slow edge of the `clk` pin's 0.149 pF, and the read-back
+  counts the output load twice. The fix in `flow/views.tcl` and the
+  read-back is not yet made. A buffer at the `clk` port (run 012,
+  `runs/012_clock_port_buffer.rst`, not in the release flow) lowers the
+  pin's capacitance to 0.022 pF at slow.
+- tool: sign-off counts the port budgets from the late arrival of the
+  register nearest the mean, not from the mean it reports (0.130 ns later
+  at slow, 0.057 ns at fast), so its output setup figures are that much
+  optimistic and its input setup figures that much pessimistic. The
+  smallest own check is the mean-based comparison of `make read-views`;
+  the output setup slack at slow with the mean as reference is 2.024 ns.
 - the padding of the clock tree (buffers ahead of the root gates and on
   `cfg_clk`'s root, which aligns the two domains for shift-mode hold) stays
   as it is; it cost 0.08% of the cell area in run 008
