@@ -471,8 +471,9 @@ the read-back. The items below are open or rest on estimates.
 * A buffer at the ``clk`` port, described in the run record "Run 012: a
   buffer at the ``clk`` port", lowers the pin's capacitance to 0.0223 pF at
   slow and brings the models' output setup at slow within +0.070 ns of
-  sign-off. The input setup at fast stays +0.112 ns off. That layout has
-  not had a full sign-off run.
+  sign-off. The input setup at fast stays +0.112 ns off. Every sign-off
+  check of that layout passed, but it is not in the flow of release 1.0 and
+  its views are not committed.
 * The delay buffers that the clock tree places ahead of the two root clock
   gates and on the root of ``cfg_clk`` stay as in earlier runs.
 * The static IR drop was computed with the workload's average power, not

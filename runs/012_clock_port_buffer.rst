@@ -107,9 +107,32 @@ Against run 011's models on run 011's sign-off (``011_one_call_signoff.rst``)
 the output setup at slow is closer (+0.070 against the figure there), and the
 input setup at fast is not: its cause is elsewhere and not traced.
 
+Sign-off of the layout
+======================
+
+``signoff run signoff/cuillin_ical.toml -j 8`` in the run's clone (so the
+lock was not compared), started at 19:28, ended at 20:10::
+
+   FAIL  rebuilt      1 of 3 items passed, 0 s
+         fail views/cuillin_ical_slow.lib: 821 entries differ from build/flow/views/cuillin_ical_slow.lib
+   PASS  slack        42 of 42 items passed, 176 s
+   PASS  clocks       16 of 16 items passed, 450 s
+   PASS  lvs          11 of 11 items passed, 877 s
+   PASS  drc          3 of 3 items passed, 2671 s
+   FAIL  record       19 of 20 items passed, 0 s
+         fail excepted_endpoints: 238, recorded as 242 (within 0.02)
+   SIGNOFF FAIL cuillin_ical (not signed off): 28 passed; failed: rebuilt, record
+
+Both failures come from the files of release 1.0 that the clone holds: its
+committed views and ``runs/signoff.csv`` are run 011's. Every check of the
+layout passed: setup +0.160 ns at slow, hold +0.051 ns at fast, worst
+clock-pin slew 119.5 ps (``capture_word[49]``), port skew 0.143 ns
+(``clk``) and 0.438 ns (``cfg_clk``) at slow, IR drop 0.087%, power
+18.37 mW, 0 DRC markers, LVS clean.
+
 Standing
 ========
 
-This run has had no full sign-off run (DRC, LVS, power and the rest), and
-its views are not committed. The next run of record takes the change into
-the flow, commits its views and signs the layout off whole.
+The change is not in the flow of release 1.0. Taking it in needs its views
+and record committed and one ``make signoff`` over this build folder, which
+would redo no stage of the flow.

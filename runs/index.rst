@@ -54,6 +54,7 @@ slow corner for setup and the fast corner for hold, in the functional mode.
    012   1bddcff  global route  +0.069    0.000         +0.051      0         —      846,305      ``012_clock_port_buffer.rst``
    012   1bddcff  detail route  +0.161    0.000         +0.014      —         0      846,305      ``012_clock_port_buffer.rst``
    012   1bddcff  ECO, final    +0.160    0.000         +0.051      —         0      846,762      ``012_clock_port_buffer.rst``
+   012   1bddcff  sign-off      +0.160    0.000         +0.051      —         0      847,007      ``012_clock_port_buffer.rst``
    ====  =======  ============  ========  ============  ==========  ========  =====  ===========  =================================
 
 Area is the standard-cell area without the macros. Run 002's first row is
@@ -67,4 +68,6 @@ fix of the run, from ``flow7``'s clock tree). Run 008's commit is the flow
 of its final layout; its stages up to the functional ECO round ran at
 ``a288865``, whose scripts for those stages are the same. Run 012 is run
 011's flow with the clock-port buffer that its record gives, which is not
-in the flow of release 1.0.
+in the flow of release 1.0. Its sign-off run failed only on the views and
+record of release 1.0, which differ from its own; every check of its layout
+passed.

@@ -197,7 +197,9 @@ Open:
   counts the output load twice. The fix in `flow/views.tcl` and the
   read-back is not yet made. A buffer at the `clk` port (run 012,
   `runs/012_clock_port_buffer.rst`, not in the release flow) lowers the
-  pin's capacitance to 0.022 pF at slow.
+  pin's capacitance to 0.022 pF at slow; every sign-off check of its
+  layout passed, and only the views and record held from release 1.0
+  differ from it.
 - tool: sign-off counts the port budgets from the late arrival of the
   register nearest the mean, not from the mean it reports (0.130 ns later
   at slow, 0.057 ns at fast), so its output setup figures are that much
