@@ -194,6 +194,28 @@ foreach net [$block getNets] {
 }
 puts "Far clock sinks: $far_sinks registers over $sink_reach um from their net's driver, $sink_index buffers"
 
+# The clock port drove the tree's root buffer at the die's middle, about
+# 650 um away, beside the root gates' branch: the slow timing model of run
+# 010 gave the clk pin 0.129 pF, which the SoC's clock driver must swing, and
+# whose slow edge the model's scalar clock arcs do not carry. A buffer at the
+# port drives every load of the port's net, so that the port sees one buffer
+# input and a short wire (0.02 pF estimated on run 011's placement).
+set port_buffer_cell sg13g2_buf_16
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[$block findBTerm clk] getBBox]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] clkport_buf]
+set buffer_net [odb::dbNet_create $block clknet_clkport]
+$buffer_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $buffer_net
+}
+[$buffer findITerm A] connect $port_net
+[$buffer findITerm X] connect $buffer_net
+$buffer setLocation [expr {[$core xMin] + 2 * $dbu}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+$buffer setPlacementStatus PLACED
+puts "Clock port buffer: [llength [$buffer_net getITerms]] pins behind $port_buffer_cell"
+
 set_propagated_clock [all_clocks]
 detailed_placement
 write_db $build/5_1_clock_tree.odb
