@@ -111,18 +111,31 @@ $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 $(BUILD)/6_final.odb: $(call in,flow/finish.tcl flow/extract.tcl flow/report.tcl $(FLOW_COMMON) constraints/func.sdc) $(BUILD)/6_4_eco.odb
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl
 
-# Hand-off views: abstract, timing model at each corner, netlist, parasitics
-# and constraints, under $(BUILD)/views
+# Hand-off views: abstract, timing model of each mode at each corner,
+# netlist, parasitics and constraints, under $(BUILD)/views. Each model takes
+# a probe and a model session of its own; the four run side by side at a
+# fixed thread count.
+TIMING_VIEWS  := func_slow func_fast shift_slow shift_fast
+VIEWS_THREADS := 4
+VIEWS_OPENROAD := openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
+
 views: $(BUILD)/views/$(DESIGN).lef
 
-$(BUILD)/views/$(DESIGN).lef: $(call in,flow/views.tcl $(FLOW_COMMON) flow/extract.tcl constraints/func.sdc) $(BUILD)/6_final.odb
+$(BUILD)/views/$(DESIGN).lef: $(call in,flow/views.tcl $(FLOW_COMMON) flow/extract.tcl $(SDC_FILES)) $(BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/views
-	VIEW=slow $(OPENROAD) -log $(LOGS)/views_slow.log flow/views.tcl
-	VIEW=fast $(OPENROAD) -log $(LOGS)/views_fast.log flow/views.tcl
+	@pids=; for view in $(TIMING_VIEWS); do \
+	  ( VIEW=$$view STEP=probe $(VIEWS_OPENROAD) -log $(LOGS)/views_$${view}_probe.log flow/views.tcl > /dev/null && \
+	    VIEW=$$view STEP=model $(VIEWS_OPENROAD) -log $(LOGS)/views_$$view.log flow/views.tcl > /dev/null ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for view in $(TIMING_VIEWS); do tail -n 1 $(LOGS)/views_$$view.log; done; \
+	exit $$status
 	cp $(BUILD)/6_final.v $(BUILD)/views/$(DESIGN).v
 	cp $(BUILD)/6_final_slow.spef $(BUILD)/views/$(DESIGN)_slow.spef
 	cp $(BUILD)/6_final_fast.spef $(BUILD)/views/$(DESIGN)_fast.spef
-	cp constraints/func.sdc $(BUILD)/views/$(DESIGN).sdc
+	cp constraints/func.sdc $(BUILD)/views/$(DESIGN)_func.sdc
+	cp constraints/shift.sdc $(BUILD)/views/$(DESIGN)_shift.sdc
 	VIEW=lef $(OPENROAD) -log $(LOGS)/views_lef.log flow/views.tcl
 
 # ------------------------------------------------------------------------------
@@ -203,6 +216,7 @@ SIGNOFF_MEASURE := FANOUT_DB=$(BUILD)/6_final.odb SCAN_DB=$(BUILD)/6_final.odb
 signoff: $(BUILD)/6_final.gds $(BUILD)/views/$(DESIGN).lef
 	$(MAKE) $(SIGNOFF_MEASURE) measure measure-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)
+	$(MAKE) read-views read-views-case read-views-derate-case
 
 # ------------------------------------------------------------------------------
 # Target measurements
@@ -225,7 +239,7 @@ SCAN_DB      ?= $(BUILD)/4_place.odb
 .PHONY: measure-latency-case measure-unknown-case measure-fanout-case measure-hold-case
 .PHONY: measure-utilization-case measure-idle-power-case measure-scan-case
 .PHONY: measure-clock measure-clock-slow measure-clock-fast measure-clock-case
-.PHONY: read-views read-views-lef read-views-slow read-views-fast read-views-case
+.PHONY: read-views read-views-case read-views-derate-case $(addprefix read-views-,lef $(TIMING_VIEWS))
 
 measure: measure-latency measure-unknown measure-fanout measure-hold measure-utilization \
   measure-idle-power measure-scan measure-clock
@@ -333,19 +347,58 @@ measure-clock-case:
 
 READ_VIEWS_OUT := build/read_views
 
-# The abstract and each corner's timing model, as the SoC reads them. The
-# model's port slack is compared with the sign-off run's report, so this
-# follows make signoff.
-read-views: read-views-lef read-views-slow read-views-fast
+# The abstract and each timing model, as the SoC reads them. Each model's
+# port slack is compared with the sign-off run's, so this follows the
+# sign-off run.
+read-views: $(addprefix read-views-,lef $(TIMING_VIEWS))
 
-read-views-lef read-views-slow read-views-fast: read-views-%: $(BUILD)/views/$(DESIGN).lef
+$(addprefix read-views-,lef $(TIMING_VIEWS)): read-views-%: $(BUILD)/views/$(DESIGN).lef
 	@mkdir -p $(READ_VIEWS_OUT)
-	VIEWS_DIR=$(BUILD)/views VIEW=$* $(MEASURE) -log $(READ_VIEWS_OUT)/$*.log scripts/read_views.tcl
+	VIEWS_DIR=$(BUILD)/views VIEW=$* SIGNOFF_DIR=$(SIGNOFF_OUT) \
+	  $(MEASURE) -log $(READ_VIEWS_OUT)/$*.log scripts/read_views.tcl
+
+# The model as write_timing_model leaves it, without the derates, must be
+# refused as optimistic
+read-views-derate-case: $(BUILD)/views/$(DESIGN).lef
+	@rm -rf $(READ_VIEWS_OUT)/no_derates
+	@mkdir -p $(READ_VIEWS_OUT)/no_derates
+	cp $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_func.sdc $(BUILD)/views/$(DESIGN)_func_slow.clocks \
+	  $(BUILD)/views/nominal/$(DESIGN)_func_slow.lib $(READ_VIEWS_OUT)/no_derates
+	! VIEW=func_slow VIEWS_DIR=$(READ_VIEWS_OUT)/no_derates OUT_DIR=$(READ_VIEWS_OUT)/no_derates SIGNOFF_DIR=$(SIGNOFF_OUT) \
+	  $(MEASURE) -log $(READ_VIEWS_OUT)/derate_case.log scripts/read_views.tcl
+	grep -q "^input_stream  *setup .* +0\.[0-9]* .*FAIL$$" $(READ_VIEWS_OUT)/derate_case.log
 
 # A copy of the built abstract with in_valid moved to Metal4 must be refused
 read-views-case: $(BUILD)/views/$(DESIGN).lef
 	@mkdir -p $(READ_VIEWS_OUT)
 	tclsh tests/gen_lef_case.tcl $(BUILD)/views/$(DESIGN).lef $(READ_VIEWS_OUT)/in_valid_on_metal4/$(DESIGN).lef
-	! VIEW=lef VIEWS_DIR=$(READ_VIEWS_OUT)/in_valid_on_metal4 \
+	! VIEW=lef VIEWS_DIR=$(READ_VIEWS_OUT)/in_valid_on_metal4 OUT_DIR=$(READ_VIEWS_OUT)/in_valid_on_metal4 \
 	  $(MEASURE) -log $(READ_VIEWS_OUT)/case.log scripts/read_views.tcl
 	grep -q "^FAIL pin layers .*in_valid on Metal4" $(READ_VIEWS_OUT)/case.log
+
+# ------------------------------------------------------------------------------
+# Release record
+# ------------------------------------------------------------------------------
+
+RECORD := build/record
+
+.PHONY: record record-paths record-paths-case record-pictures
+
+record: record-paths record-paths-case record-pictures
+
+# The three worst setup paths at slow and hold paths at fast of each mode,
+# from the sign-off run's own reports
+record-paths:
+	@mkdir -p $(RECORD)
+	python3 scripts/path_excerpts.py --signoff $(SIGNOFF_OUT) --output $(RECORD)/worst_paths.rst
+
+# The hold report's third path is cut off in mid-line
+record-paths-case:
+	@mkdir -p $(RECORD)
+	! python3 scripts/path_excerpts.py --report tests/cases/hold_report_cut_short.rpt > $(RECORD)/paths_case.log
+	grep -q "^FAIL path excerpts: tests/cases/hold_report_cut_short.rpt: line 204: cannot read" $(RECORD)/paths_case.log
+
+record-pictures: $(BUILD)/6_final.def
+	@mkdir -p $(RECORD)
+	klayout -zz -r scripts/layout_picture.py -rd def=$< -rd png=$(RECORD)/layout_floorplan.png -rd mode=floorplan
+	klayout -zz -r scripts/layout_picture.py -rd def=$< -rd png=$(RECORD)/layout_routed.png -rd mode=routing

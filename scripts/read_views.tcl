@@ -3,16 +3,14 @@
 # ==============================================================================
 
 source scripts/measure_open.tcl
-package require json
 
 set view   [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : ""}]
 set views  [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
-set output build/read_views
-set signoff_report build/signoff/full/report.json
+set output [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/read_views"}]
 file mkdir $output
 
-if {$view ni {lef slow fast}} {
-  puts "FAIL VIEW is '$view', not lef, slow or fast"
+if {$view ni {lef func_slow func_fast shift_slow shift_fast}} {
+  puts "FAIL VIEW is '$view', not lef or MODE_CORNER (func_slow, func_fast, shift_slow, shift_fast)"
   exit 1
 }
 
@@ -379,21 +377,23 @@ finish
 }
 
 # ==============================================================================
-# Timing model at one corner
+# Timing model of one mode at one corner
 # ==============================================================================
 
-set corner_name [dict get $corners $view cells]
-set block_lib $views/${design}_$view.lib
-set block_sdc $views/$design.sdc
-require_file $block_lib
-require_file $block_sdc
-require_file $signoff_report
+lassign [split $view _] mode corner
+set corner_name [dict get $corners $corner cells]
+set block_lib    $views/${design}_$view.lib
+set clocks_file  $views/${design}_$view.clocks
+set block_sdc    $views/${design}_$mode.sdc
+set signoff_dir  [expr {[info exists ::env(SIGNOFF_DIR)] ? $::env(SIGNOFF_DIR) : "build/signoff/full"}]
+set signoff_table $signoff_dir/timing/$mode/$corner_name/sta.tsv
+foreach path [list $block_lib $clocks_file $block_sdc $signoff_table] {
+  require_file $path
+}
 
 read_lef $tech_lef
 read_lef $block_lef
 read_liberty $block_lib
-# The kit's cells at the same corner, for the clock ports' driving cell
-read_liberty [lindex [corner_libs $view] 0]
 set lib_cell [get_lib_cells -quiet ${design}_$view/$design]
 if {$lib_cell eq ""} {
   puts "FAIL $block_lib holds no cell $design"
@@ -401,17 +401,25 @@ if {$lib_cell eq ""} {
 }
 
 # ------------------------------------------------------------------------------
-# Budgets
+# Clock pins as the model assumes them
 # ------------------------------------------------------------------------------
 
-# Integration notes, section 3. Each delay counts from the mean clock arrival
-# at the block's port registers.
-set budgets {
-  input_stream     {in  clk     2.90 {in_valid in_data[*]}}
-  register_inputs  {in  cfg_clk 9.00 {reg_req reg_write reg_addr[*] reg_wdata[*]}}
-  output_stream    {out clk     3.60 {out_valid out_data[*]}}
-  register_outputs {out cfg_clk 9.00 {reg_ack reg_rdata[*]}}
+# The generator's record of each clock pin: the edge rate that the model's
+# arcs assume, the share of sign-off's clock arrival that lies ahead of the
+# pin (its driving cell), and sign-off's budget reference with its early and
+# late arrival
+set probe [dict create]
+foreach line [split [read_text $clocks_file] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {[catch {dict set probe {*}$line}]} {
+    puts "FAIL $clocks_file: unread line '$line'"
+    exit 1
+  }
 }
+
+# ------------------------------------------------------------------------------
+# Block constraints
+# ------------------------------------------------------------------------------
 
 # The block's constraints are read in an interpreter of their own, where each
 # command is only recorded. A command that is not known stops the run.
@@ -446,7 +454,9 @@ interp delete $sdc_reader
 set periods {}
 set uncertainty {}
 set loads {}
+set cases {}
 set port_delays {}
+set excepted {}
 foreach call $sdc_calls {
   set command [lindex $call 0]
   switch $command {
@@ -464,6 +474,10 @@ foreach call $sdc_calls {
       lassign $call - value target
       lappend loads [list $value [lindex $target 1]]
     }
+    set_case_analysis {
+      lassign $call - value target
+      lappend cases [list $value [lindex $target 1]]
+    }
     set_input_delay -
     set_output_delay {
       set side [expr {"-max" in $call ? "max" : "-min" in $call ? "min" : "both"}]
@@ -471,56 +485,87 @@ foreach call $sdc_calls {
       set words [lrange $call 1 end]
       set target [lindex $words end]
       set value [lindex [lsearch -all -inline -regexp [lrange $words 0 end-1] {^-?[0-9.]+$}] end]
-      set reference [expr {"-mean_arrival" in $call ? "mean" : "edge"}]
-      foreach pattern [lindex $target 1] {
-        dict set port_delays [list $command $pattern $side] [list $clock $value $reference]
+      if {"-mean_arrival" ni $call} {
+        puts "FAIL $block_sdc: a port delay without the mean-arrival reference: $call"
+        exit 1
+      }
+      foreach one [expr {$side eq "both" ? {max min} : [list $side]}] {
+        lappend port_delays [list $command $clock $one $value [lindex $target 1]]
+      }
+    }
+    set_max_delay -
+    set_false_path {
+      foreach word $call {
+        if {[lindex $word 0] eq "ports"} {
+          lappend excepted {*}[lindex $word 1]
+        }
       }
     }
   }
 }
 
+# ------------------------------------------------------------------------------
+# Port groups and budgets
+# ------------------------------------------------------------------------------
+
+set groups {
+  input_stream     {in  {in_valid in_data[*]}}
+  register_inputs  {in  {reg_req reg_write reg_addr[*] reg_wdata[*]}}
+  resets           {in  {rst_n cfg_rst_n}}
+  scan_in          {in  {scan_in[*]}}
+  output_stream    {out {out_valid out_data[*]}}
+  register_outputs {out {reg_ack reg_rdata[*]}}
+  scan_out         {out {scan_out[*]}}
+}
+
+# Integration notes, section 4: the budgets by mode, each counted from the
+# mean clock arrival
+set stated {
+  func  {input_stream {clk 2.90} register_inputs {cfg_clk 9.00}
+         output_stream {clk 3.60} register_outputs {cfg_clk 9.00}}
+  shift {input_stream {clk 10.00} register_inputs {cfg_clk 10.00} resets {{rst_n clk cfg_rst_n cfg_clk} 10.00}
+         output_stream {clk 10.00} register_outputs {cfg_clk 10.00}
+         scan_in {{clk cfg_clk} 10.00} scan_out {{clk cfg_clk} 10.00}}
+}
+
+proc matches {pattern name} {
+  return [string match [string map {[ \\[ ] \\]} $pattern] $name]
+}
+
 set budget_faults {}
-dict for {group budget} $budgets {
-  lassign $budget direction clock value patterns
+dict for {group budget} [dict get $stated $mode] {
+  lassign $budget clocks value
+  set direction [lindex [dict get $groups $group] 0]
   set command [expr {$direction eq "in" ? "set_input_delay" : "set_output_delay"}]
-  foreach pattern $patterns {
+  set group_clocks $clocks
+  foreach pattern [lindex [dict get $groups $group] 1] {
+    if {[llength $group_clocks] % 2 == 0 && [dict exists $group_clocks $pattern]} {
+      set clocks [dict get $group_clocks $pattern]
+    }
     foreach side {max min} {
-      set key [list $command $pattern $side]
-      set want [list $clock [expr {$side eq "max" ? $value : 0.0}] mean]
-      if {![dict exists $port_delays $key]} {
-        lappend budget_faults "$pattern has no $side delay"
-        continue
+      set found {}
+      foreach delay $port_delays {
+        lassign $delay found_command clock found_side found_value patterns
+        if {$found_command eq $command && $found_side eq $side && $pattern in $patterns} {
+          lappend found [list $clock $found_value]
+        }
       }
-      lassign [dict get $port_delays $key] found_clock found_value found_reference
-      if {$found_clock ne $clock || $found_value != [lindex $want 1] || $found_reference ne "mean"} {
-        lappend budget_faults "$pattern $side [dict get $port_delays $key], $want stated"
+      set want [expr {$side eq "max" ? $value : 0.0}]
+      set clocks_found [lsort [lmap item $found { lindex $item 0 }]]
+      set values_ok [expr {[llength $found] > 0}]
+      foreach item $found {
+        if {[lindex $item 1] != $want} {
+          set values_ok 0
+        }
+      }
+      if {$clocks_found ne [lsort $clocks] || !$values_ok} {
+        lappend budget_faults "$pattern $side: $found, $clocks $want stated"
       }
     }
   }
 }
 verdict "budgets" [expr {![llength $budget_faults]}] \
-  "block constraints against the integration notes; [llength $budget_faults] differ [lrange $budget_faults 0 3]"
-
-# ------------------------------------------------------------------------------
-# Sign-off figures
-# ------------------------------------------------------------------------------
-
-set signoff [json::json2dict [read_text $signoff_report]]
-set figures [dict get $signoff figures]
-set mean_arrival {}
-foreach clock [dict keys $periods] {
-  set key clock_arrival_${clock}_func_${corner_name}_ns
-  if {![dict exists $figures $key]} {
-    puts "FAIL $signoff_report has no $key"
-    exit 1
-  }
-  dict set mean_arrival $clock [dict get $figures $key]
-}
-
-set slack_items {}
-foreach item [dict get $signoff checks slack items] {
-  dict set slack_items [dict get $item name] [dict get $item text]
-}
+  "$mode constraints against the integration notes; [llength $budget_faults] differ [lrange $budget_faults 0 3]"
 
 # ------------------------------------------------------------------------------
 # Top with the block
@@ -568,14 +613,23 @@ verdict "model pins" [expr {![llength $unmodelled]}] \
 # Constraints of the top
 # ------------------------------------------------------------------------------
 
-# The block's own clock tree is inside the model's arcs, so the clocks are
-# propagated from the top's ports with no tree of their own
+# The clock pins get the edge rate that the model assumes and, as source
+# latency, the share of sign-off's arrival that lies ahead of them. The model's
+# arcs carry the block's derates, so the top sets none.
 dict for {clock period} $periods {
   create_clock -name $clock -period $period [get_ports $clock]
   foreach side {setup hold} {
     if {[dict exists $uncertainty $clock -$side]} {
       set_clock_uncertainty -$side [dict get $uncertainty $clock -$side] [get_clocks $clock]
     }
+  }
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      set_input_transition -$side -$edge [dict get $probe $clock slew $side $edge] [get_ports $clock]
+    }
+  }
+  foreach flavor {early late} {
+    set_clock_latency -source -$flavor [dict get $probe $clock pin $flavor] [get_clocks $clock]
   }
 }
 set_propagated_clock [all_clocks]
@@ -588,123 +642,156 @@ foreach load $loads {
     set_load $value [get_ports $patterns]
   }
 }
-
-# The model was written with the block's derates and its data inputs'
-# driver, which are in its arcs already, so neither is given again here.
-# It leaves out the clock ports' driver, which the top gives as sign-off
-# does.
-dict for {clock period} $periods {
-  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports $clock]
+foreach case $cases {
+  lassign $case value patterns
+  set_case_analysis $value [get_ports $patterns]
 }
 
-# A budget that counts from the mean arrival moves by that arrival at the
-# block's clock port.
-dict for {group budget} $budgets {
-  lassign $budget direction clock value patterns
-  set arrival [dict get $mean_arrival $clock]
-  if {$direction eq "in"} {
-    set_input_delay -clock $clock -max [expr {$value + $arrival}] [get_ports $patterns]
-    set_input_delay -clock $clock -min $arrival [get_ports $patterns]
-  } else {
-    set_output_delay -clock $clock -max [expr {$value - $arrival}] [get_ports $patterns]
-    set_output_delay -clock $clock -min [expr {-$arrival}] [get_ports $patterns]
+# Sign-off counts each budget from its reference register's arrival: the late
+# one for max delays and the early one for min delays. The top's own clock at
+# the port is its source latency, which is taken back out: the late one where
+# an input launches on max and an output captures on min, the early one
+# otherwise.
+foreach delay $port_delays {
+  lassign $delay command clock side value patterns
+  set flavor [expr {$side eq "max" ? "late" : "early"}]
+  set top_flavor [expr {($side eq "max") == ($command eq "set_input_delay") ? "late" : "early"}]
+  set reference [expr {[dict get $probe $clock reference $flavor] - [dict get $probe $clock pin $top_flavor]}]
+  set shifted [expr {$command eq "set_input_delay" ? $value + $reference : $value - $reference}]
+  set ports [expr {$patterns eq "all_inputs" ? [all_inputs] : [get_ports $patterns]}]
+  $command -clock $clock -$side -add_delay $shifted $ports
+}
+
+# ------------------------------------------------------------------------------
+# Sign-off figures
+# ------------------------------------------------------------------------------
+
+# Sign-off's endpoint table gives the worst path of every endpoint with its
+# startpoint. A port's figure is the worst row that it starts (an input) or
+# ends (an output).
+set signoff [dict create]
+set rows 0
+foreach line [split [read_text $signoff_table] \n] {
+  if {![string match "slack\t*" $line]} continue
+  set fields [split $line \t]
+  if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 4]] \
+      || [lindex $fields 1] ni {max min}} {
+    puts "FAIL $signoff_table: unread slack row '$line'"
+    exit 1
+  }
+  lassign $fields - side kind - value endpoint startpoint
+  incr rows
+  foreach name [list $startpoint $endpoint] {
+    if {[string first / $name] >= 0} continue
+    if {[dict exists $signoff $side $name] && [dict get $signoff $side $name] <= $value} continue
+    dict set signoff $side $name $value
   }
 }
+if {!$rows} {
+  puts "FAIL $signoff_table holds no slack rows"
+  exit 1
+}
 
 # ------------------------------------------------------------------------------
-# Slack per interface group
+# Model against sign-off, port by port
 # ------------------------------------------------------------------------------
 
-proc worst_path {direction patterns side} {
+proc model_slack {direction port side} {
   set from [expr {$direction eq "in" ? "-from" : "-to"}]
-  set path [find_timing_paths $from [get_ports $patterns] -path_delay $side -group_path_count 1]
-  if {![llength $path]} {
-    return {}
+  set paths [find_timing_paths $from [get_ports $port] -path_delay $side -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
   }
-  set port [expr {$direction eq "in" ? [get_property $path startpoint] : [get_property $path endpoint]}]
-  return [list [get_property $path slack] [get_full_name $port]]
+  return [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
 }
+
+# Integration notes, section 4: a model figure may not be more optimistic
+# than sign-off's beyond the six decimals that sign-off prints, nor more
+# pessimistic than the model's guard band and rounding allow
+set rounding  0.000010
+set pessimism_bound 0.000200
 
 say ""
-say "Model slack at $corner_name, budgets from the mean clock arrival"
-say [format "%-17s %-8s %6s %8s  %-26s %-26s" Group Clock Budget Arrival Setup Hold]
-set model {}
-dict for {group budget} $budgets {
-  lassign $budget direction clock value patterns
-  set cells {}
-  foreach side {max min} {
-    set worst [worst_path $direction $patterns $side]
-    if {![llength $worst]} {
-      verdict "$group $side" 0 "no timed path in the model"
-      lappend cells "none"
-      continue
-    }
-    dict set model $group $side $worst
-    lappend cells [format "%8.4f %s" {*}$worst]
-  }
-  say [format "%-17s %-8s %6.2f %8.4f  %-26s %-26s" $group $clock $value \
-    [dict get $mean_arrival $clock] {*}$cells]
-}
-
-# ------------------------------------------------------------------------------
-# Against sign-off
-# ------------------------------------------------------------------------------
-
-# Sign-off prints each slack to five significant digits. Half a unit of the
-# last digit is the only difference allowed, because the figures are rounded.
-proc print_tolerance {text} {
-  regexp {^-?[0-9]+\.([0-9]*)} $text -> decimals
-  return [expr {0.5 * pow(10, -[string length $decimals])}]
-}
-
-proc port_group {port} {
-  global budgets
-  dict for {group budget} $budgets {
-    foreach pattern [lindex $budget 3] {
-      if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} {
-        return $group
+say "Model against sign-off, $mode mode at $corner_name ($rows sign-off rows)"
+say [format "%-17s %-5s %7s %-16s %10s %-16s %10s %9s %9s  %s" Group Side Ports "Sign-off worst" "" \
+  "Model worst" "" "Optimism" "Pessimism" Verdict]
+set compared 0
+set excluded {}
+set port_lines {}
+dict for {group definition} $groups {
+  lassign $definition direction patterns
+  set ports {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    foreach pattern $patterns {
+      if {[matches $pattern $name]} {
+        lappend ports $name
       }
     }
   }
-  return ""
+  set wire_bound [expr {[llength [lmap pattern $patterns {
+    expr {[lsearch -exact $excepted $pattern] >= 0 ? $pattern : [continue]}
+  }]] > 0}]
+  if {$wire_bound} {
+    lappend excluded $group
+    say [format "%-17s %-5s %7d  not compared: a wire bound (set_max_delay -ignore_clock_latency), which no timing model holds" \
+      $group - [llength $ports]]
+    continue
+  }
+  foreach side {max min} {
+    set signoff_worst {}
+    set model_worst {}
+    set optimism -1e9
+    set pessimism 0.0
+    set worst_port ""
+    set pairs 0
+    set unmatched {}
+    foreach port $ports {
+      set model [model_slack $direction $port $side]
+      set has_signoff [dict exists $signoff $side $port]
+      if {$model eq "" && !$has_signoff} continue
+      if {$model eq "" || !$has_signoff} {
+        lappend unmatched "$port ([expr {$model eq "" ? "no model path" : "not in sign-off's table"}])"
+        continue
+      }
+      set figure [dict get $signoff $side $port]
+      incr pairs
+      if {$signoff_worst eq "" || $figure < [lindex $signoff_worst 0]} {
+        set signoff_worst [list $figure $port]
+      }
+      if {$model_worst eq "" || $model < [lindex $model_worst 0]} {
+        set model_worst [list $model $port]
+      }
+      set difference [expr {$model - $figure}]
+      lappend port_lines [format "     %-17s %-5s %-16s %10.6f %10.6f %+10.6f" $group $side $port $figure $model $difference]
+      if {$difference > $optimism} {
+        set optimism $difference
+        set worst_port $port
+      }
+      set pessimism [expr {max($pessimism, -$difference)}]
+    }
+    set side_name [expr {$side eq "max" ? "setup" : "hold"}]
+    if {!$pairs && ![llength $unmatched]} {
+      say [format "%-17s %-5s %7d  no timed path in either" $group $side_name [llength $ports]]
+      continue
+    }
+    incr compared $pairs
+    set ok [expr {![llength $unmatched] && $optimism <= $rounding && $pessimism <= $pessimism_bound}]
+    say [format "%-17s %-5s %7d %10.6f %-16s %10.6f %-16s %+9.6f %9.6f  %s" $group $side_name $pairs \
+      {*}$signoff_worst {*}$model_worst $optimism $pessimism [expr {$ok ? "PASS" : "FAIL"}]]
+    if {[llength $unmatched]} {
+      say "     [llength $unmatched] ports on one side only: [lrange $unmatched 0 3]"
+    }
+    if {!$ok} {
+      incr failures
+    }
+  }
 }
-
-say ""
-say "Sign-off items of the functional mode at $corner_name"
-say [format "%-36s %-12s %10s %10s %9s  %s" Item Port Sign-off Model Difference Verdict]
-set compared 0
-foreach {kind side role} {setup max start hold min start output_setup max end output_hold min end} {
-  set item $kind/func/$corner_name
-  if {![dict exists $slack_items $item]} {
-    verdict $item 0 "not in $signoff_report"
-    continue
-  }
-  set text [dict get $slack_items $item]
-  if {![regexp {^(-?[0-9.]+) ns .*?, (\S+) to (\S+?)(?:;|$)} $text -> figure start end]} {
-    verdict $item 0 "unread text '$text'"
-    continue
-  }
-  set port [expr {$role eq "start" ? $start : $end}]
-  set group [port_group $port]
-  if {[string first / $port] >= 0} {
-    say [format "%-36s %-12s %10s %10s %9s  %s" $item - $figure - - "worst path is internal ($start)"]
-    continue
-  }
-  if {$group eq "" || ![dict exists $model $group $side]} {
-    verdict $item 0 "$port is in no budget group of the model"
-    continue
-  }
-  incr compared
-  lassign [dict get $model $group $side] slack model_port
-  set difference [expr {$slack - $figure}]
-  set ok [expr {abs($difference) <= [print_tolerance $figure]}]
-  set note [expr {$model_port eq $port ? "" : ", model worst at $model_port"}]
-  say [format "%-36s %-12s %10s %10.4f %+9.4f  %s%s" $item $port $figure $slack $difference \
-    [expr {$ok ? "PASS" : "FAIL"}] $note]
-  if {!$ok} {
-    incr failures
-  }
+puts $report ""
+puts $report "Port by port (sign-off, model, model less sign-off)"
+foreach line $port_lines {
+  puts $report $line
 }
-verdict "compared" [expr {$compared > 0}] "$compared sign-off port figures against the model"
+verdict "compared" [expr {$compared > 0}] "$compared port figures against sign-off; not compared: $excluded"
 
 finish

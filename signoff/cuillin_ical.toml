@@ -108,9 +108,17 @@ committed = "views/cuillin_ical.lef"
 built     = "$build/views/cuillin_ical.lef"
 
 [[rebuilt]]
-committed = "views/cuillin_ical_slow.lib"
-built     = "$build/views/cuillin_ical_slow.lib"
+committed = "views/cuillin_ical_func_slow.lib"
+built     = "$build/views/cuillin_ical_func_slow.lib"
 
 [[rebuilt]]
-committed = "views/cuillin_ical_fast.lib"
-built     = "$build/views/cuillin_ical_fast.lib"
+committed = "views/cuillin_ical_func_fast.lib"
+built     = "$build/views/cuillin_ical_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/cuillin_ical_shift_slow.lib"
+built     = "$build/views/cuillin_ical_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/cuillin_ical_shift_fast.lib"
+built     = "$build/views/cuillin_ical_shift_fast.lib"
