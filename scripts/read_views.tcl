@@ -532,6 +532,20 @@ proc matches {pattern name} {
   return [string match [string map {[ \\[ ] \\]} $pattern] $name]
 }
 
+set group_clocks_used {}
+dict for {group definition} $groups {
+  set used {}
+  foreach delay $port_delays {
+    lassign $delay - clock - - patterns
+    foreach pattern [lindex $definition 1] {
+      if {$pattern in $patterns} {
+        lappend used $clock
+      }
+    }
+  }
+  dict set group_clocks_used $group [lsort -unique $used]
+}
+
 set budget_faults {}
 dict for {group budget} [dict get $stated $mode] {
   lassign $budget clocks value
@@ -718,6 +732,7 @@ say [format "%-17s %-5s %7s %-16s %10s %-16s %10s %9s %9s  %s" Group Side Ports 
 set compared 0
 set excluded {}
 set port_lines {}
+set model_worst_by_group {}
 dict for {group definition} $groups {
   lassign $definition direction patterns
   set ports {}
@@ -776,6 +791,7 @@ dict for {group definition} $groups {
       continue
     }
     incr compared $pairs
+    lappend model_worst_by_group $group $side $model_worst
     set ok [expr {![llength $unmatched] && $optimism <= $rounding && $pessimism <= $pessimism_bound}]
     say [format "%-17s %-5s %7d %10.6f %-16s %10.6f %-16s %+9.6f %9.6f  %s" $group $side_name $pairs \
       {*}$signoff_worst {*}$model_worst $optimism $pessimism [expr {$ok ? "PASS" : "FAIL"}]]
@@ -787,6 +803,35 @@ dict for {group definition} $groups {
     }
   }
 }
+# ------------------------------------------------------------------------------
+# Model against the budgets of the integration notes
+# ------------------------------------------------------------------------------
+
+# The notes count every budget from the mean arrival, which lies between the
+# reference register's early and late arrival. Counted from the mean, input
+# slack gains and output slack loses the reference's distance from it.
+say ""
+say "Model slack with the budgets counted from the mean arrival (integration notes, section 4)"
+say [format "%-17s %-5s %10s %-16s %9s  %s" Group Side Slack "" Shift Verdict]
+foreach {group side worst} $model_worst_by_group {
+  lassign [dict get $groups $group] direction
+  # Where a group has two clocks, the smaller gain and the larger loss
+  set distances {}
+  foreach clock [dict get $group_clocks_used $group] {
+    set flavor [expr {$side eq "max" ? "late" : "early"}]
+    lappend distances [expr {abs([dict get $probe $clock reference $flavor] - [dict get $probe $clock reference mid])}]
+  }
+  set shift [expr {$direction eq "in" ? [tcl::mathfunc::min {*}$distances] : -[tcl::mathfunc::max {*}$distances]}]
+  lassign $worst slack port
+  set mean_slack [expr {$slack + $shift}]
+  set ok [expr {$mean_slack >= 0}]
+  say [format "%-17s %-5s %10.6f %-16s %+9.6f  %s" $group [expr {$side eq "max" ? "setup" : "hold"}] \
+    $mean_slack $port $shift [expr {$ok ? "PASS" : "FAIL"}]]
+  if {!$ok} {
+    incr failures
+  }
+}
+
 puts $report ""
 puts $report "Port by port (sign-off, model, model less sign-off)"
 foreach line $port_lines {
