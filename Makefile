@@ -191,11 +191,12 @@ SIGNOFF_OUT    ?= build/signoff/full
 test-model:
 	python3 model/test_model.py
 
-# The committed cases must be what the generator and model give today
+# The committed cases must be what the generator and model give today. The
+# layout cases (*.def) and the cut report (*.rpt) are not the generator's.
 test-cases:
 	rm -rf build/cases
 	python3 tests/gen_cases.py --folder build/cases
-	diff -r -q build/cases tests/cases --exclude='*.def'
+	diff -r -q build/cases tests/cases --exclude='*.def' --exclude='*.rpt'
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
