@@ -17,9 +17,10 @@ point-cloud packer on a 64-bit valid-only stream at the east edge. A
 four-phase register port on its own 50 MHz clock loads the tables and reads
 the counters. The core clock ``clk`` runs at 137.5 MHz (7.27 ns at the slow
 corner, 1.08 V, 125 C). The block is handed over as GDS, an abstract LEF,
-Liberty timing models at the slow and fast corners, the scan-inserted
-netlist, its parasitics and its constraints, all built by ``make views`` from
-the final layout of run 011, which passed block sign-off (section 9).
+Liberty timing models of both modes at the slow and fast corners, the
+scan-inserted netlist, its parasitics and its constraints, all built by
+``make views`` from the final layout of run 013, which passed block sign-off
+and is release 1.1 (section 9).
 
 1.1 Outline
 -----------
@@ -46,14 +47,14 @@ the east edge. The floorplan confines the west pins to the stretch between
 the south SRAM strip and the kernel SRAM, 132.56 to 451.92 µm from the south
 edge of the die, and the east pins to the stretch between the gain SRAM and
 the north SRAM strip, 430.42 to 929.62 µm. Within these spans the pins sit in
-the order of the table at a pitch of 0.84 µm. In the abstract of run 011 each
-pin is a 0.72 × 0.20 µm rectangle at the die edge, and the pin centres lie at
-the places given below. The abstract holds the exact place of every pin.
+the order of the table at a pitch of 0.84 µm. In the abstract of run 013
+(the same file as release 1.0's) each pin is a 0.72 × 0.20 µm rectangle at
+the die edge, and the pin centres lie at the places given below. The abstract holds the exact place of every pin.
 
 .. table:: Signal pins by interface
 
    =====================  ==================================================  =====  ====  ================================
-   Interface              Ports                                               Pins   Edge  Run 011 place (µm from south)
+   Interface              Ports                                               Pins   Edge  Run 013 place (µm from south)
    =====================  ==================================================  =====  ====  ================================
    input stream           ``in_valid``, ``in_data[63:0]``                     65     west  313.32 to 367.08
    clocks and resets      ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``      4      west  367.92 to 370.44
@@ -92,7 +93,7 @@ used as follows.
    ====================  ==============================================  ============================
 
 The SoC connects to the stripes from TopMetal2 and routes nothing else over
-the block. In the abstract of run 011 each layer from Metal1 to TopMetal1
+the block. In the abstract of run 013 each layer from Metal1 to TopMetal1
 carries one obstruction that covers the whole die, from (0, 0) to
 (2,113.92, 1,062.18) µm, so no strip along an edge is left open. The
 signal pins lie at the die edge inside the Metal3 obstruction and are
@@ -101,19 +102,19 @@ reached from outside the outline.
 2. Static IR drop
 =================
 
-Sign-off computed the static IR drop of run 011 at the typical corner
+Sign-off computed the static IR drop of run 013 at the typical corner
 (1.20 V), with each instance's power from the workload run (section 8) and
 every TopMetal1 stripe of the net held at the ideal supply along its whole
 length. The drop of the block adds to the drop of the SoC grid, so the SoC
 may use only what the block leaves of the 3% limit of each rail.
 
-.. table:: Static IR drop, run 011
+.. table:: Static IR drop, run 013
 
    =====  =========================  ======================  ======================
    Rail   Worst drop in the block    Share of the 3% limit   Left to the SoC
    =====  =========================  ======================  ======================
-   VDD    0.086% (1.03 mV)           2.9%                    2.914% (35.0 mV)
-   VSS    0.084% (1.01 mV)           2.8%                    2.916% (35.0 mV)
+   VDD    0.087% (1.05 mV)           2.9%                    2.913% (34.95 mV)
+   VSS    0.085% (1.02 mV)           2.8%                    2.915% (34.98 mV)
    =====  =========================  ======================  ======================
 
 Because the stripes were taken as ideal over their whole length, the SoC
@@ -138,7 +139,7 @@ the constraints time them as one synchronous pair.
    =============  ===============  ============  ===============  ==================
 
 ``make measure-clock`` measured the clock arrival at every register of the
-final layout of run 011 with its extracted parasitics, in the functional
+final layout of run 013 with its extracted parasitics, in the functional
 mode. The tables give the earliest, mean and latest arrival after the edge
 at the block's clock pin, and the skew between the earliest and the latest,
 for each branch below a root clock gate. The registers behind no root gate
@@ -146,67 +147,91 @@ are listed as free. The SRAM clock pins are tapped ahead of the registers
 that launch their inputs (specification, section 8.3), so they are listed
 apart and left out of the register skew.
 
-.. table:: Clock arrival at the slow corner, run 011 (ns)
+.. table:: Clock arrival at the slow corner, run 013 (ns)
 
    ==================================  ===============  ==============  ==============  ==============  ==============
    Branch                              Sinks            Earliest        Mean            Latest          Skew
    ==================================  ===============  ==============  ==============  ==============  ==============
-   ``clk``, all registers              5,925            2.360           2.604           2.918           0.557         
-   ``clk``, below ``u_pipe_gate``      3,009            2.360           2.517           2.722           0.361         
-   ``clk``, below the table gate       1,060            2.421           2.586           2.712           0.291         
-   ``clk``, free registers             1,856            2.537           2.756           2.918           0.381         
-   ``clk``, SRAM clock pins            8                2.044           2.247           2.443           0.399         
-   ``cfg_clk``, all registers          84               2.562           2.604           3.025           0.463         
+   ``clk``, all registers              5,925            2.323           2.558           2.861           0.538
+   ``clk``, below ``u_pipe_gate``      3,009            2.323           2.476           2.654           0.331
+   ``clk``, below the table gate       1,060            2.381           2.546           2.664           0.283
+   ``clk``, free registers             1,856            2.499           2.699           2.861           0.362
+   ``clk``, SRAM clock pins            8                2.002           2.206           2.404           0.402
+   ``cfg_clk``, all registers          84               2.513           2.555           2.993           0.481
    ==================================  ===============  ==============  ==============  ==============  ==============
 
-.. table:: Clock arrival at the fast corner, run 011 (ns)
+.. table:: Clock arrival at the fast corner, run 013 (ns)
 
    ==================================  ===============  ==============  ==============  ==============  ==============
    Branch                              Sinks            Earliest        Mean            Latest          Skew
    ==================================  ===============  ==============  ==============  ==============  ==============
-   ``clk``, all registers              5,925            1.022           1.134           1.287           0.265         
-   ``clk``, below ``u_pipe_gate``      3,009            1.022           1.093           1.224           0.202         
-   ``clk``, below the table gate       1,060            1.058           1.126           1.180           0.121         
-   ``clk``, free registers             1,856            1.092           1.205           1.287           0.195         
-   ``clk``, SRAM clock pins            8                0.893           0.989           1.068           0.175         
-   ``cfg_clk``, all registers          84               1.130           1.148           1.309           0.179         
+   ``clk``, all registers              5,925            1.038           1.141           1.300           0.262
+   ``clk``, below ``u_pipe_gate``      3,009            1.038           1.106           1.222           0.184
+   ``clk``, below the table gate       1,060            1.070           1.136           1.187           0.118
+   ``clk``, free registers             1,856            1.098           1.201           1.300           0.202
+   ``clk``, SRAM clock pins            8                0.905           0.999           1.080           0.175
+   ``cfg_clk``, all registers          84               1.102           1.121           1.293           0.191
    ==================================  ===============  ==============  ==============  ==============  ==============
 
 The table gate is ``u_tables.u_clock_gate``. Sign-off holds every port
 register to within 0.5 ns (``clk``) and 0.6 ns (``cfg_clk``) of its clock's
-mean arrival. At the slow corner run 011 gave 0.153 ns over 148 port
-registers of ``clk`` and 0.421 ns over 79 of ``cfg_clk``, and at the fast
-corner 0.071 ns and 0.161 ns. The worst clock-pin slew at the typical
-corner was 137.58 ps at ``u_frame_store.capture_word[49]``, within the
+mean arrival. At the slow corner run 013 gave 0.143 ns over 148 port
+registers of ``clk`` and 0.438 ns over 79 of ``cfg_clk``, and at the fast
+corner 0.064 ns and 0.172 ns. The worst clock-pin slew at the typical
+corner was 119.53 ps at ``u_frame_store.capture_word[49]``, within the
 limit of 150 ps, and none of the 6,009 clock pins exceeded it.
 
 The SoC tree must allow for the following:
 
 * Each clock pin is a sink with the insertion delay above. The figures
   above, and sign-off, take the pin as driven by an sg13g2_buf_4. The
-  Liberty models carry the insertion as the clock-tree path of the pin,
-  written with no driving cell on the clock pins, so that the SoC's own
-  tree adds its delay to the pin once: the slow model of run 011 gives
-  1.782 to 2.655 ns for ``clk`` and the fast model 0.813 to 1.206 ns. The
-  SoC's driver into the pin's capacitance shifts every arrival above, and
-  a driver weaker than sg13g2_buf_4 slows them by more than the model
-  shows, since its clock-tree path does not depend on the pin's slew.
+  timing models (section 4.2) carry the insertion as the clock-tree paths of
+  the pin, written with no driving cell on the clock pins, so that the SoC's
+  own tree adds its delay to the pin once. The models' clock arcs assume at
+  the pin the edge that the sg13g2_buf_4 gives there, listed below with each
+  pin's capacitance.
 * Port budgets count from the mean arrival (section 4). The SoC registers
   that exchange data with the block should see the clock edge when the
-  block's registers see it on average, which for ``clk`` is 2.604 ns after
-  the pin at slow and 1.134 ns at fast. The mean moves by 1.470 ns between
+  block's registers see it on average, which for ``clk`` is 2.558 ns after
+  the pin at slow and 1.141 ns at fast. The mean moves by 1.417 ns between
   the corners, and whatever part of that move the SoC tree does not follow
   is taken from the port budgets.
-* The clock pins load the SoC tree with 0.1492 pF (``clk``) and 0.0113 pF
-  (``cfg_clk``) at slow, and 0.1290 pF and 0.0118 pF at fast, as the
-  Liberty models of run 011 give them.
 * In the shift mode both pins must receive the tester's clock in phase. At
-  slow the block's two means are both 2.604 ns, and at fast they differ by
-  0.014 ns. The phase difference between the two pins that the lockup latch
-  tolerates has not been measured.
+  slow the block's two means are 2.558 ns and 2.555 ns, and at fast they
+  differ by 0.020 ns. The phase difference between the two pins that the
+  lockup latch tolerates has not been measured.
+
+A buffer (sg13g2_buf_16, ``clkport_buf``) stands beside the ``clk`` pin and
+drives the tree's root, so the SoC's driver sees one buffer input and a
+short wire. The ``cfg_clk`` pin drives the first of the delay buffers ahead
+of its tree's root (an sg13g2_buf_8 placed 45 µm from the pin), a load of the
+same order as that of ``clk``, so it needs no buffer of its own. The clock pins are listed below as the models of run 013
+give them.
+
+.. table:: Clock pins, run 013
+
+   ===========  ======  ===========  =====================  =================
+   Pin          Corner  Capacitance  Edge at the pin        Clock-tree path
+                                     (rise / fall)          (earliest / latest)
+   ===========  ======  ===========  =====================  =================
+   ``clk``      slow    0.0223 pF    0.0589 / 0.0483 ns     1.874 / 3.129 ns
+   ``clk``      fast    0.0234 pF    0.0254 / 0.0206 ns     0.848 / 1.424 ns
+   ``cfg_clk``  slow    0.0154 pF    0.0496 / 0.0409 ns     2.368 / 3.367 ns
+   ``cfg_clk``  fast    0.0150 pF    0.0206 / 0.0166 ns     1.040 / 1.443 ns
+   ===========  ======  ===========  =====================  =================
+
+The edge is that of an sg13g2_buf_4 into the pin, as sign-off drives it. A
+slower edge from the SoC's driver makes every insertion longer than the
+models show. The clock-tree paths carry the 5% derates, early for the
+earliest and late for the latest. In release 1.0 (run 011) the ``clk`` pin
+loaded the SoC tree with 0.1492 pF at slow, the wire from the pin to the
+root buffer at the middle of the die.
 
 4. Port timing
 ==============
+
+4.1 Budgets
+-----------
 
 The block's constraints assume the budgets below. Every input is taken as
 driven by an sg13g2_buf_4, every output as loaded with 10 fF, and the output
@@ -242,33 +267,180 @@ period, and their hold is not checked. ``scan_en`` and ``test_mode`` are held
 at 0 in the functional mode and at 1 in the shift mode, so no path from them
 is timed.
 
-Sign-off timed the layout of run 011 with extracted parasitics in both modes.
+Sign-off timed the layout of run 013 with extracted parasitics in both modes.
 The worst slack of each interface is given below, setup and hold at the slow
-and the fast corner. The bounded ports show their slack against the bound.
+and the fast corner, taken from sign-off's endpoint table (the worst path of
+every endpoint with its startpoint) over the paths that the ports start or
+end. The bounded ports show their slack against the bound.
 
-.. table:: Worst port slack, run 011 (ns)
+.. table:: Worst port slack, run 013 (ns)
 
    =====================  =====  ===========  ===========  ===========  ===========
    Ports                  Mode   Setup, slow  Hold, slow   Setup, fast  Hold, fast
    =====================  =====  ===========  ===========  ===========  ===========
-   input stream           func   1.994        0.198        3.269        0.056
-   output stream          func   2.154        0.326        2.946        0.115
-   register port inputs   func   8.629        0.586        9.690        0.191
-   register port outputs  func   9.056        0.412        9.888        0.135
-   ``scan_in``            func   2.426        not checked  5.266        not checked
-   ``scan_out``           func   4.875        not checked  6.336        not checked
-   resets                 func   3.204        not checked  5.548        not checked
-   input stream           shift  27.624       0.198        28.899       0.056
-   output stream          shift  28.484       0.326        29.276       0.115
-   register port inputs   shift  27.629       0.586        28.690       0.191
-   register port outputs  shift  28.056       0.412        28.888       0.135
-   ``scan_in``            shift  27.334       0.474        28.741       0.134
-   ``scan_out``           shift  27.070       0.955        28.505       0.348
-   resets                 shift  24.622       0.297        27.670       0.092
+   input stream           func   2.007        0.186        3.249        0.055
+   output stream          func   2.138        0.331        2.933        0.120
+   register port inputs   func   8.561        0.550        9.672        0.172
+   register port outputs  func   8.386        0.418        9.601        0.140
+   ``scan_in``            func   2.407        not checked  5.235        not checked
+   ``scan_out``           func   4.879        not checked  6.335        not checked
+   resets                 func   3.325        not checked  5.564        not checked
+   input stream           shift  27.637       0.186        28.879       0.055
+   output stream          shift  28.468       0.331        29.262       0.120
+   register port inputs   shift  27.561       0.550        28.672       0.172
+   register port outputs  shift  27.386       0.418        28.601       0.140
+   ``scan_in``            shift  27.272       0.508        28.788       0.133
+   ``scan_out``           shift  27.083       0.905        28.477       0.348
+   resets                 shift  24.595       0.299        27.677       0.085
    =====================  =====  ===========  ===========  ===========  ===========
 
 For the resets in the shift mode, setup includes recovery and hold includes
 removal at the reset pins of the flops.
+
+4.2 Timing models
+-----------------
+
+The block is described at its pins by one Liberty model for each mode and
+corner, written by ``make views`` from the final layout, its extracted
+parasitics and the mode's constraints. The models are listed below.
+
+.. table:: Timing models
+
+   ======================================  =====  ======  ===========================
+   File                                    Mode   Corner  Cells
+   ======================================  =====  ======  ===========================
+   ``views/cuillin_ical_func_slow.lib``    func   slow    1.08 V, 125 C
+   ``views/cuillin_ical_func_fast.lib``    func   fast    1.32 V, −40 C
+   ``views/cuillin_ical_shift_slow.lib``   shift  slow    1.08 V, 125 C
+   ``views/cuillin_ical_shift_fast.lib``   shift  fast    1.32 V, −40 C
+   ======================================  =====  ======  ===========================
+
+The models carry the constraints' derates of 5% early and late, so the SoC
+must not derate the block's instance again. Their arcs are built as follows.
+
+* Each setup and hold arc of an input is the margin that the input needs at
+  the pin, taken from the block's worst path with the late data path
+  against the early clock path for setup and the reverse for hold.
+  OpenROAD's ``write_timing_model`` writes the same arcs with nominal
+  delays only. ``flow/views.tcl`` checks each of its figures against the
+  block's own nominal paths (to 0.1 ps) and replaces it with the derated
+  one.
+* Each output has two clock-to-output arcs, a late one (``sdf_cond :
+  "ocv_late"``) from the longest path at 1.05 and an early one
+  (``"ocv_early"``) from the shortest path at 0.95. An STA tool takes the
+  larger delay of two parallel arcs on a late path and the smaller on an
+  early one. The transition tables are not derated, as in sign-off.
+* An output table's index is the whole capacitance on the output's net,
+  which includes the model pin's own (the port wire inside the block, 1 to
+  36 fF). Its points lie at 0, 10 and 20 fF of outside load, so the
+  constraints' loads are read off a point, and at the kit's index points
+  from 0.0936 pF up.
+* The clock arcs assume the edge rate given in section 3 at the clock pins,
+  and no driver ahead of them.
+* The data inputs' arcs include the sg13g2_buf_4 that the constraints take
+  as their driver.
+* Every figure is moved 0.1 ps away from optimism and rounded the same way
+  (checks and late delays up, early delays down).
+
+Between table points an STA tool interpolates linearly. On the models of
+run 013 (measured on the same files, written from run 012's build folder) the middle of every three points lies within 0.9 ps of the line
+through its neighbours up to 0.0936 pF of outside load, and within 45 ps up
+to 1.2 pF, so a load far from the points should be given that much margin.
+
+4.3 Models against sign-off
+---------------------------
+
+``make read-views`` reads each model into a top that holds the block alone.
+The top gives the clock pins the edge of section 3 and, as source latency,
+the part of sign-off's clock arrival that lies ahead of the pin (the
+sg13g2_buf_4's delay, 0.026 and 0.029 ns early and late for ``clk`` at slow).
+It sets the constraints' loads and budgets and counts each budget from the
+arrival that sign-off counts it from. Each port's worst slack in the top is
+then compared with the worst slack of the paths that the port starts or
+ends in sign-off's endpoint table, in both modes at slow and at fast.
+
+A model figure must not be more optimistic than sign-off's by more than
+0.01 ps, which covers sign-off's printing to 1 fs. The largest pessimism
+that a model may show follows from how it is built:
+
+.. table:: Pessimism allowed in the read-back
+
+   ========================================================  ==========
+   Term                                                      Bound
+   ========================================================  ==========
+   guard band on the one check or delay of a port path       0.10 ps
+   rounding to 0.01 ps, away from optimism                   0.01 ps
+   driver's share of the arrival, taken at the reference     0.05 ps
+   register and applied at every register
+   table interpolation at the constraints' loads             0
+   budget reference: the read-back counts each budget from   0
+   the arrival that sign-off counts it from
+   sum of the terms                                          0.16 ps
+   held by the read-back, the sum rounded up                 0.20 ps
+   ========================================================  ==========
+
+The driver's share is measured at the reference register only. The edge
+that an ideal pin gives reaches the first buffer a little differently from
+the driven pin's, which moved the arrival at other registers by up to
+0.05 ps on this layout (shift mode, measured on run 012's build folder,
+whose layout run 013 repeated). The loads of the constraints
+lie on table points, so no interpolation enters. The comparison of run 013
+is summarized below, as the model's slack less sign-off's over every port
+of every budgeted group.
+
+.. table:: Models against sign-off, run 013 (ns)
+
+   =====  ======  =====  ===================  ===================
+   Mode   Corner  Ports  Most optimistic      Most pessimistic
+   =====  ======  =====  ===================  ===================
+   func   slow    348    −0.000096            0.000121
+   func   fast    348    −0.000097            0.000119
+   shift  slow    384    −0.000055            0.000121
+   shift  fast    384    −0.000070            0.000119
+   =====  ======  =====  ===================  ===================
+
+"Most optimistic" is the largest of the model's slack less sign-off's over
+the ports, and "most pessimistic" the largest of sign-off's slack less the
+model's, so a negative first figure means that no port of the model was
+more optimistic than sign-off at all. The figures come from ``make
+read-views`` in the make call of run 013, against that call's sign-off run.
+The ports count once for setup and once for hold. In the functional mode
+the resets and the scan ports are bounded wires, which no timing model can
+hold, so they are not compared. Setup, hold and the ports of ``cfg_clk``
+agree alike, because the terms that release 1.0's models missed (the
+derates, the edge at the clock pin, the output load and the budget
+reference) enter hold and the register port just as they enter setup at
+the stream ports. The model of ``write_timing_model`` without the derates is
+refused by the read-back, 0.18 to 0.22 ns more optimistic than sign-off at
+slow (``make read-views-derate-case``).
+
+Sign-off counts each budget from the reference register's late arrival for
+a max delay and its early arrival for a min delay, while section 4.1 counts
+it from the mean. At the reference register these lie 0.128 ns (``clk``) and
+0.126 ns (``cfg_clk``) from the mean at slow, and 0.057 ns and 0.056 ns at
+fast. Sign-off's input figures are therefore that much pessimistic against
+the budgets of section 4.1, and its output figures that much optimistic.
+``make read-views`` also gives each group's worst model slack with the
+budgets counted from the mean. On run 013 the least of these are listed
+below, all positive.
+
+.. table:: Model slack with the budgets counted from the mean, run 013 (ns)
+
+   =====================  =====  ===========  ===========  ===========  ===========
+   Ports                  Mode   Setup, slow  Hold, slow   Setup, fast  Hold, fast
+   =====================  =====  ===========  ===========  ===========  ===========
+   input stream           func   2.135        0.314        3.306        0.112
+   output stream          func   2.010        0.203        2.875        0.063
+   register port inputs   func   8.687        0.676        9.727        0.227
+   register port outputs  func   8.259        0.291        9.546        0.085
+   input stream           shift  27.765       0.314        28.936       0.112
+   output stream          shift  28.340       0.203        29.205       0.063
+   register port inputs   shift  27.687       0.676        28.727       0.227
+   register port outputs  shift  27.260       0.292        28.546       0.085
+   ``scan_in``            shift  27.398       0.634        28.843       0.189
+   ``scan_out``           shift  26.955       0.777        28.420       0.291
+   resets                 shift  24.721       0.426        27.733       0.140
+   =====================  =====  ===========  ===========  ===========  ===========
 
 5. Resets and the first access
 ==============================
@@ -329,9 +501,9 @@ straight to the reset pins in place of the synchronized resets, and the
 tester holds both high while shifting. In functional use ``scan_en``,
 ``test_mode`` and ``scan_in`` are held at 0. Each ``scan_out`` pin follows the
 last flop of its chain in functional use too, so it toggles and carries no
-function. The chains of run 011 are listed below.
+function. The chains of run 013 are listed below.
 
-.. table:: Scan chains, run 011
+.. table:: Scan chains, run 013
 
    =====  ===============  ================  ================  ==============  ====================
    Chain  Input            Output            Flops             Lockup latches  Clock domains
@@ -353,9 +525,9 @@ the flow adds for the fanout target (``flow/replicate.tcl``). The lockup latch
 ``clk`` flop. Its gate is the clock of the last ``cfg_clk`` flop, and it is
 transparent while that clock is low, so it holds the last ``cfg_clk`` bit for
 half a cycle. No chain ends on the first stage of a synchronizer. On the
-final layout of run 011 the shift simulation gave the pattern at every
+final layout of run 013 the shift simulation gave the pattern at every
 ``scan_out`` after its chain's length. The worst shift-mode slack was
-17.060 ns of setup at slow (into the lockup latch) and 0.050 ns of hold at
+16.972 ns of setup at slow (into the lockup latch) and 0.051 ns of hold at
 fast.
 
 7. SRAM test and BIST pins
@@ -398,84 +570,66 @@ again.
 
 All power figures are at the typical corner (1.20 V, 25 C), with ``clk`` at
 7.27 ns and ``cfg_clk`` at 20 ns. ``make measure-idle-power`` simulated the
-final netlist of run 011 on the workload case and computed the power over
+final netlist of run 013 on the workload case and computed the power over
 two windows: full load, where one full column of 384 returns leaves on
 consecutive edges while the next column streams in, and idle, a stretch
 with the clocks running and no column in flight. The SRAM figures of the
 windows are those of the kit's typical SRAM models. Sign-off computed the
 average over the whole workload run (362.1 µs), SRAMs included.
 
-.. table:: Power, typical corner, run 011
+.. table:: Power, typical corner, run 013
 
    ==================  ==============  ==========  ==========
    Condition           Standard cells  SRAMs       Total
    ==================  ==============  ==========  ==========
-   full load           64.400 mW       25.3 mW     89.7 mW
-   idle                7.336 mW        0.254 mW    7.59 mW
-   workload average    14.89 mW        3.46 mW     18.34 mW
+   full load           64.500 mW       25.3 mW     89.8 mW
+   idle                7.386 mW        0.254 mW    7.64 mW
+   workload average    14.92 mW        3.46 mW     18.37 mW
    ==================  ==============  ==========  ==========
 
-The idle standard-cell power is 11.4% of the full-load power, against the
+The idle standard-cell power is 11.5% of the full-load power, against the
 limit of 15%. The limit applies to the standard cells, so the SRAMs are left
-out of the ratio. Of the workload average, the clock network takes 7.78 mW
+out of the ratio. Of the workload average, the clock network takes 7.82 mW
 and leakage 0.014 mW.
 
 9. Open and estimated
 =====================
 
-Every figure that depends on the layout is that of run 011, unless the text
-names another run. The run record "Run 011: clock-sink buffers, one build,
-sign-off" describes that run. Its sign-off run ended in SIGNOFF PASS with
-29 checks passed and none failed. The lock check did not apply, because
-the run was made from a clone outside the project's folder, and neither did
-the record check, because the run wrote the record. The configuration gives
-the frozen, levels and faults checks nothing to check. Setup in the
-functional mode was met by 0.178 ns at slow and hold by 0.050 ns at fast,
-no pin exceeded the kit's slew, capacitance or fanout limit, no clock pin
-exceeded the slew limit of 150 ps, DRC found no marker, LVS found no open
-or short, and every project script passed, fanout included (worst flop
-output 14 loads). DRC and LVS took the SRAM macros as black boxes, and DRC
-did not check density. The release run on this layout (``signoff run
---release``) ended in SIGNOFF PASS with 31 checks passed, and the block is
-released as 1.0 from it.
+Every figure that depends on the layout is that of run 013, unless the text
+names another run. The run record "Run 013: release 1.1, derated timing
+models and a clock buffer" describes that run: one ``make signoff`` in a
+fresh clone with an empty build folder. Its sign-off run ended in SIGNOFF
+PASS with 29 checks passed and none failed. The lock check did not apply,
+because the run was made from a clone outside the project's folder, and
+neither did the record check, because the run wrote the record. The
+configuration gives the frozen, levels and faults checks nothing to check.
+Setup in the functional mode was met by 0.160 ns at slow and hold by
+0.051 ns at fast, no pin exceeded the kit's slew, capacitance or fanout
+limit, no clock pin exceeded the slew limit of 150 ps, DRC found no marker,
+LVS found no open or short, and every project script passed, fanout
+included (worst flop output 14 loads). DRC and LVS took the SRAM macros as
+black boxes, and DRC did not check density. ``make read-views`` passed on
+the run's views and sign-off figures (section 4.3), and refused both of its
+bad inputs. The release run on this layout (``signoff run --release``)
+ended in SIGNOFF PASS with 31 checks passed, and the block is released as
+1.1 from it.
 
-Read back in a timing session (``make read-views``), with an sg13g2_buf_4
-driving the clock pins at the top as in sign-off, the Liberty models of
-run 011 differ from sign-off's port figures as listed below, so ``make
-read-views`` fails on them. The difference is the model's slack less
-sign-off's.
+Release 1.0 (run 011) was released with Liberty models that ``make
+read-views`` refused: against sign-off's port figures they were up to
+0.119 ns optimistic (``out_valid`` setup at slow) and 0.040 ns pessimistic
+(output hold at slow). Its arcs carried no derate, its scalar clock arcs
+left out the edge at the ``clk`` pin, which then loaded the SoC tree with
+0.149 pF, and its read-back counted the output load twice. Release 1.1
+replaces those models. The items below are open or rest on estimates.
 
-.. table:: Timing models against sign-off, run 011 (ns)
-
-   ==============  ======  ================  ==========  ==========  ==========
-   Item            Corner  Port              Sign-off    Model       Difference
-   ==============  ======  ================  ==========  ==========  ==========
-   output setup    slow    ``out_valid``     2.154       2.2726      +0.1186
-   output hold     slow    ``out_data[28]``  0.32636     0.2863      −0.0400
-   input setup     fast    ``in_data[42]``   3.2688      3.3861      +0.1173
-   output setup    fast    ``out_valid``     2.9456      2.9727      +0.0271
-   output hold     fast    ``out_data[28]``  0.11485     0.1191      +0.0042
-   ==============  ======  ================  ==========  ==========  ==========
-
-The model's worst input setup at fast is at ``in_valid``. The causes were
-traced on run 011 (its run record): the models' arcs carry no OCV derate,
-the scalar clock arcs leave out the slow edge of the ``clk`` pin's
-capacitance, and the read-back counts the output load twice. Sign-off, for
-its part, counts the port budgets from the late arrival of the register
-nearest the mean (0.130 ns after the mean at slow, 0.057 ns at fast), so
-its output setup figures are optimistic by that much against the budgets
-of section 4. The SoC should
-keep that much margin on these ports. The abstract passed every check of
-the read-back. The items below are open or rest on estimates.
-
-* A buffer at the ``clk`` port, described in the run record "Run 012: a
-  buffer at the ``clk`` port", lowers the pin's capacitance to 0.0223 pF at
-  slow and brings the models' output setup at slow within +0.070 ns of
-  sign-off. The input setup at fast stays +0.112 ns off. Every sign-off
-  check of that layout passed, but it is not in the flow of release 1.0 and
-  its views are not committed.
 * The delay buffers that the clock tree places ahead of the two root clock
   gates and on the root of ``cfg_clk`` stay as in earlier runs.
+* The models' guard band of 0.1 ps (section 4.2) covers rounding and the
+  driver's share; without it, models written from the same layout (run
+  012's build folder, before run 013) were up to 0.046 ps optimistic at
+  ``in_data`` in the shift mode. Between table points the models
+  interpolate, so a load far from a table point needs the margin of
+  section 4.2.
 * The static IR drop was computed with the workload's average power, not
   with that of the full-load window. The drop at full load has not been
   computed.
@@ -489,6 +643,6 @@ the read-back. The items below are open or rest on estimates.
   not been measured.
 * The phase difference between ``clk`` and ``cfg_clk`` that the lockup
   latch tolerates in the shift mode has not been measured (section 3).
-* The Liberty timing models cover the functional mode only, and the kit's
-  fast SRAM model is characterized at −55 C while the cells' is at −40 C, so
-  fast-corner figures that involve the SRAMs rest on that model.
+* The kit's fast SRAM model is characterized at −55 C while the cells' is
+  at −40 C, so fast-corner figures that involve the SRAMs rest on that
+  model.

@@ -55,6 +55,12 @@ slow corner for setup and the fast corner for hold, in the functional mode.
    012   1bddcff  detail route  +0.161    0.000         +0.014      —         0      846,305      ``012_clock_port_buffer.rst``
    012   1bddcff  ECO, final    +0.160    0.000         +0.051      —         0      846,762      ``012_clock_port_buffer.rst``
    012   1bddcff  sign-off      +0.160    0.000         +0.051      —         0      847,007      ``012_clock_port_buffer.rst``
+   013   a893cc9  placement     +0.176    0.000         −0.145      —         —      705,617      ``013_release_1_1.rst``
+   013   a893cc9  clock tree    +0.082    0.000         +0.065      —         —      795,036      ``013_release_1_1.rst``
+   013   a893cc9  global route  +0.069    0.000         +0.051      0         —      846,305      ``013_release_1_1.rst``
+   013   a893cc9  detail route  +0.161    0.000         +0.014      —         0      846,305      ``013_release_1_1.rst``
+   013   a893cc9  ECO, final    +0.160    0.000         +0.051      —         0      846,762      ``013_release_1_1.rst``
+   013   a893cc9  sign-off      +0.160    0.000         +0.051      —         0      847,007      ``013_release_1_1.rst``
    ====  =======  ============  ========  ============  ==========  ========  =====  ===========  =================================
 
 Area is the standard-cell area without the macros. Run 002's first row is
@@ -70,4 +76,6 @@ of its final layout; its stages up to the functional ECO round ran at
 011's flow with the clock-port buffer that its record gives, which is not
 in the flow of release 1.0. Its sign-off run failed only on the views and
 record of release 1.0, which differ from its own; every check of its layout
-passed.
+passed. Run 013 is release 1.1: run 012's flow scripts, taken into the
+flow at ``d97b0fa``, in one ``make signoff`` from a fresh clone with an
+empty build folder. It repeated run 012's figures at every stage.
