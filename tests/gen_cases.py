@@ -426,6 +426,17 @@ def tail_counts(residue, depth, period, closing):
     return counts
 
 
+# Residue of the backlog's channels and the period to the next column
+BACKLOG_SHAPES = [(residue, period) for residue in range(3) for period in (420, 421, 422)]
+
+
+def backlog_counts(residue):
+    """Column start on channel 0, then echo 0 of every channel of one residue."""
+    counts = {0: 1}
+    counts.update({channel: 1 for channel in range(residue or 3, 128, 3)})
+    return counts
+
+
 def case_sparse(folder):
     case = Case("sparse", 1202)
     rng = case.random
@@ -494,6 +505,27 @@ def case_sparse(folder):
             gaps = [0, finish - (count - 1)] + [0] * (count - 2)
             last = case.column(start, returns, gaps=gaps)
             assert last == start + finish
+        start += MIN_PERIOD
+
+    # A backlog in one bank that lasts until the next column starts. Its
+    # last words wait beside that column's first two, which go to the other
+    # group, and the first of them waits for the bank that the new pass reads
+    # first. Each bank of the backlog meets them at three column periods,
+    # which move the newer words through varied entries, and the second
+    # round runs on the other group.
+    for number, shape in enumerate(BACKLOG_SHAPES + [None] + BACKLOG_SHAPES):
+        if shape is None:
+            last = case.column(start, terrain.column(200 + 2 * number, full_counts()))
+            start += MIN_PERIOD
+            continue
+        residue, period = shape
+        returns = terrain.column(200 + 2 * number, backlog_counts(residue))
+        count = beat_count(returns)
+        gaps = [0, period - 1 - (count - 1)] + [0] * (count - 2)
+        last = case.column(start, returns, gaps=gaps)
+        start += period
+        assert last == start - 1
+        last = case.column(start, terrain.column(201 + 2 * number, {0: 1, 2: 1, **full_counts(range(3, 128))}))
         start += MIN_PERIOD
 
     edge = flush_end(last, flush_time) + MARGIN
