@@ -269,6 +269,12 @@ Open after this run
   at 0), 97 (``rtl/ical_column_tracker.sv``, line 367, the pipeline clock
   enable without reset) and 106 (``rtl/ical_tables.sv``, line 43, the table
   port's request stuck at 1 in the pulse-width column logic).
+  After the release, commit ``d2400c9`` extended the ``sparse`` case with a
+  backlog in one bank that meets the next column's first words in the other
+  group, which catches mutant 26 (``BENCH FAIL missing output beat at edge
+  101848``). ``signoff run --only design,bench,coverage,mutants,gatesim``
+  with it on this layout passed (29 of 30 and 18 of 20 caught); the other
+  three survive, for the reasons that the README gives.
 * The clock tree's padding ahead of the root gates and on ``cfg_clk``'s
   root, as in runs 010 to 012.
 * Detailed routing gave 0.092 ns more setup slack than global routing, as

@@ -55,7 +55,7 @@ script that printed it.
 | Cells, final | about 32,000 (ceiling 64,000) | 47,459 without fill, 846,762 µm² | flow report `6_final` |
 | Scan | eight balanced chains | 8 chains of 751 through 6,008 flops; shift simulation passes on the final layout | `make measure-scan` |
 | Four-state run | no unknown control output after reset | 0 unknown samples in 86,240 | `make measure-unknown` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (29 of 30 from commit `d2400c9`) | sign-off `mutants` |
 | Coverage | 90% lines and branches | 100% lines, 99.3% branches | sign-off `coverage` |
 | DRC, antennas | clean | 0 DRC markers (862 rules), 0 antenna nets | sign-off `drc`, `antenna` |
 | LVS | clean | 0 opens, 0 shorts (127,202 instances, 47,954 nets, 233 ports) | sign-off `lvs` |
@@ -183,8 +183,12 @@ change after it (commit `fa0fc01`, registered pulse-width reads) names run
 `signoff run signoff/cuillin_ical.toml --release`, from the project's
 folder at that commit with `build` set to run 013's build folder, ended in
 SIGNOFF PASS with 31 checks passed (frozen, levels and faults not
-applicable) in 9 minutes on eight jobs (`runs/013_release_1_1.rst`). The commits after `b1457da`
-that declare it change documents only.
+applicable) in 9 minutes on eight jobs (`runs/013_release_1_1.rst`).
+The commits after `b1457da` change documents, except `d2400c9`, which
+extends the `sparse` test case to catch mutant 26 and changes neither the
+layout nor the figures of `runs/signoff.csv`; `signoff run --only
+design,bench,coverage,mutants,gatesim` with it on run 013's layout passed,
+with 29 of 30 and 18 of 20 mutants caught.
 
 **Release 1.0** was run 011's layout with the files of commit `b7895e0`
 (`runs/011_one_call_signoff.rst`). Since then: an sg13g2_buf_16 at the
@@ -244,14 +248,26 @@ Open:
   check is the mean-based table of `make read-views`: with the mean as
   reference the output setup slack at slow is 2.010 ns and the output hold
   slack at fast 0.063 ns, both positive (run 013).
-- four mutants of sign-off's `mutants` check survive the bench, within its
-  bars (28 of 30, 18 of 20): the test enable of the table clock gate
-  inverted at its SCE pin (`rtl/ical_clock_gate.sv`, line 12), one term of
-  the write buffer's bank eligibility stuck at 0
-  (`rtl/ical_write_buffer.sv`, line 129), the column tracker's pipeline
-  clock enable left without reset (`rtl/ical_column_tracker.sv`, line 367)
-  and the table port's request stuck at 1 in the pulse-width column logic
-  (`rtl/ical_tables.sv`, line 43). No test yet kills them.
+- three mutants of sign-off's `mutants` check survive the bench, within its
+  bars (29 of 30, 18 of 20 from commit `d2400c9`, whose `sparse` case
+  catches a fourth, number 26, a bank-eligibility term of the write buffer
+  stuck at 0). For each, the reasoning below follows the RTL; no proof
+  tool has confirmed it, and no test catches them:
+  - 18, the table clock gate's test enable inverted at its SCE pin
+    (`rtl/ical_clock_gate.sv`, line 12): the table clock then runs every
+    cycle, but every register and SRAM behind the gate loads only under a
+    condition that is already a term of the gate's enable, so only power
+    changes;
+  - 106, the table port's request stuck at 1 in the pulse-width column
+    logic (`rtl/ical_tables.sv`, line 43): the column is read one and three
+    edges after the request, and the access address that it loads from
+    cannot change before the access completes, so the value read is the
+    same;
+  - 97, the column tracker's pipeline clock enable left without reset
+    (`rtl/ical_column_tracker.sv`, line 367): the mutant loses one datapath
+    edge after a core reset; a simulation of the original and the mutant
+    on the `core_reset` case differed in `out_data` on 15,745 edges, all
+    with `out_valid` low, where the interface does not define it.
 - the models' guard band of 0.1 ps and the interpolation between their
   table points (within 0.9 ps up to 0.0936 pF of outside load, 45 ps up to
   1.2 pF) are margins the SoC must keep (integration notes, section 4.2)
