@@ -203,8 +203,9 @@ Worst paths
 
 ``make record-paths`` in the run's clone wrote the three worst setup paths
 at slow and hold paths at fast of each mode from the sign-off reports, with
-each path's clock and data terms, to ``013_worst_paths.rst``; it checks
-every excerpted slack against sign-off's endpoint table. What limits them:
+each path's clock and data terms, and checked every excerpted slack against
+sign-off's endpoint table. Its file is committed unchanged as
+``013_worst_paths.rst``. What limits the paths:
 
 * Functional setup (+0.160, +0.176 and +0.210 ns) ends in the input write
   buffer's drain registers (``u_input.u_write_buffer.drain_word`` and
