@@ -202,7 +202,18 @@ test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(SIGNOFF_CORES) --out build/signoff/function
 
-test: test-model test-cases test-function
+test: test-model test-cases test-function test-idle-gate
+
+# The input gate must be closed through the idle stretch ahead of each column
+# that ends one, and must be seen to fail when that idle is cut short
+.PHONY: test-idle-gate
+
+test-idle-gate:
+	@mkdir -p build/scripts
+	python3 scripts/check_idle_gate.py --stim tests/cases/long_idle.stim --out build/scripts/idle_gate
+	! python3 scripts/check_idle_gate.py --stim tests/cases/short_idle.stim --out build/scripts/idle_gate_short \
+	  > build/scripts/idle_gate_short.log
+	grep -q "^FAIL idle gate: .* shortest closed time [0-9]* cycles (at least 1000)" build/scripts/idle_gate_short.log
 
 # Constraints and taps of the placed database in every mode and corner
 early: $(BUILD)/4_gate.ok
@@ -217,6 +228,7 @@ SIGNOFF_MEASURE := FANOUT_DB=$(BUILD)/6_final.odb SCAN_DB=$(BUILD)/6_final.odb
 signoff: $(BUILD)/6_final.gds $(BUILD)/views/$(DESIGN).lef
 	$(MAKE) $(SIGNOFF_MEASURE) measure measure-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)
+	$(MAKE) $(SIGNOFF_MEASURE) measure-clock-power measure-clock-power-case
 	$(MAKE) read-views read-views-case read-views-derate-case
 
 # ------------------------------------------------------------------------------
@@ -240,6 +252,7 @@ SCAN_DB      ?= $(BUILD)/4_place.odb
 .PHONY: measure-latency-case measure-unknown-case measure-fanout-case measure-hold-case
 .PHONY: measure-utilization-case measure-idle-power-case measure-scan-case
 .PHONY: measure-clock measure-clock-slow measure-clock-fast measure-clock-case
+.PHONY: measure-clock-power measure-clock-power-case
 .PHONY: read-views read-views-case read-views-derate-case $(addprefix read-views-,lef $(TIMING_VIEWS))
 
 measure: measure-latency measure-unknown measure-fanout measure-hold measure-utilization \
@@ -327,12 +340,15 @@ measure-scan-case: $(BUILD)/3_floorplan.odb $(BUILD)/4_place.odb
 CLOCK_DB     ?= $(BUILD)/6_final.odb
 CLOCK_REPORT := build/clock_report
 
+# The register skew of clk is held to its limit at the slow corner
+CLOCK_SKEW_LIMIT := 0.40
+
 measure-clock: measure-clock-slow measure-clock-fast
 
 measure-clock-slow measure-clock-fast: measure-clock-%: $(CLOCK_DB)
 	@mkdir -p $(CLOCK_REPORT)
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(basename $(CLOCK_DB))_$*.spef CLOCK_CORNER=$* \
-	  CLOCK_OUT=$(CLOCK_REPORT)/$*.rpt \
+	  CLOCK_OUT=$(CLOCK_REPORT)/$*.rpt $(if $(filter slow,$*),CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_SKEW_CLOCKS=clk) \
 	  $(MEASURE) -log $(CLOCK_REPORT)/$*.log scripts/clock_report.tcl
 
 # The register port's clock tree ends in a buffer that drives nothing
@@ -341,6 +357,35 @@ measure-clock-case:
 	! CLOCK_DB=tests/cases/cfg_clock_open_tree.def CLOCK_CORNER=slow CLOCK_OUT=$(CLOCK_REPORT)/case.rpt \
 	  $(MEASURE) -log $(CLOCK_REPORT)/case.log scripts/clock_report.tcl
 	grep -q "^FAIL clock report: cfg_clk reaches no register" $(CLOCK_REPORT)/case.log
+
+# Clock network power by branch and level, over the sign-off workload, where
+# its limit applies, and over the idle window that measure-idle-power
+# simulates. The workload's activity comes from the sign-off run, so these
+# follow it.
+CLOCK_POWER       := build/clock_power
+CLOCK_POWER_LIMIT := 5.5
+CLOCK_POWER_SPEF  ?= $(basename $(POWER_DB)).spef
+CLOCK_ACTIVITY    ?= $(SIGNOFF_OUT)/activity/activity.tcl
+CLOCK_IDLE_VCD    ?= build/scripts/power/idle.vcd
+CLOCK_POWER_RUN   := POWER_DB=$(POWER_DB) POWER_SPEF=$(CLOCK_POWER_SPEF)
+
+measure-clock-power: $(POWER_DB)
+	@mkdir -p $(CLOCK_POWER)
+	$(CLOCK_POWER_RUN) ACTIVITY_TCL=$(CLOCK_ACTIVITY) POWER_LIMIT_MW=$(CLOCK_POWER_LIMIT) \
+	  POWER_OUT=$(CLOCK_POWER)/workload.rpt \
+	  $(MEASURE) -log $(CLOCK_POWER)/workload.log scripts/clock_network.tcl
+	$(CLOCK_POWER_RUN) ACTIVITY_VCD=$(CLOCK_IDLE_VCD) ACTIVITY_SCOPE=stim_harness/dut \
+	  POWER_OUT=$(CLOCK_POWER)/idle.rpt \
+	  $(MEASURE) -log $(CLOCK_POWER)/idle.log scripts/clock_network.tcl
+
+# The same workload with every clock buffer at sg13g2_buf_16, as release 1.1
+# had them
+measure-clock-power-case: $(POWER_DB)
+	@mkdir -p $(CLOCK_POWER)
+	! $(CLOCK_POWER_RUN) ACTIVITY_TCL=$(CLOCK_ACTIVITY) POWER_LIMIT_MW=$(CLOCK_POWER_LIMIT) \
+	  CLOCK_POWER_CASE=buf16 POWER_OUT=$(CLOCK_POWER)/case.rpt \
+	  $(MEASURE) -log $(CLOCK_POWER)/case.log scripts/clock_network.tcl
+	grep -q "^FAIL clock network: [0-9.]* mW (limit $(CLOCK_POWER_LIMIT) mW)" $(CLOCK_POWER)/case.log
 
 # ------------------------------------------------------------------------------
 # Hand-off views read back

@@ -47,7 +47,8 @@
       "+test=arith",
       "+test=protocol",
       "+test=random_a",
-      "+test=random_b"
+      "+test=random_b",
+      "+test=long_idle"
     ]
   },
   "spec": "doc/specification.rst",

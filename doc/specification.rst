@@ -367,7 +367,26 @@ through two-stage synchronizers. Clock gates (sg13g2_slgcp_1) sit near the
 root: one for the gather, lanes, reduction and recalibration, enabled from the
 processing trigger until the last return of the pass leaves, one for the write
 buffer and input tracker, one for the table logic, and register-level gates
-below them.
+below them. Each root gate's test enable is ``scan_en``, so every register
+shifts in scan mode.
+
+The input registers (``in_valid`` and the beat fields) stay on the free
+clock, so that a beat is taken in any cycle. The write-buffer and tracker gate
+(``u_input.u_clock_gate``) is enabled while any of the following holds:
+
+* the registered ``in_valid`` is high,
+* a column is held, or the pipeline clock is enabled,
+* a page swap request is written in the cycle, or an event pulse is high,
+* the write buffer holds an entry, or its level is not zero.
+
+A flush and the column period count run only while a column is held, and a
+drain beat is sent only while the level is not zero, so these need no term
+of their own. When none of the conditions holds, the next edge would change
+no register behind the gate except the quiet-time count, which the gate then
+holds. That count is read only while a column is held, and the beat that
+opens a column clears it. A beat at edge n therefore reaches the tracker at
+edge n + 1 through the open gate, whatever the length of the idle time
+before it.
 
 5.2 Core reset
 --------------
@@ -526,20 +545,58 @@ the Metal5 where it crosses.
 8.3 Clocks
 ----------
 
-``clk`` and ``cfg_clk`` enter on the west edge. The root gates
-(``u_pipe_gate`` for the gather and datapath, the table gate in
-``u_tables``) sit near the root of the ``clk`` tree, and synthesis adds
-register-level gates below them. The SRAM clock pins are driven ahead of
-the registers that launch their inputs, which gives the SRAM inputs their
-hold margin at both corners (review finding R6).
+``clk`` and ``cfg_clk`` enter on the west edge. A sg13g2_buf_16 beside the
+``clk`` port drives the trunk, so that the port sees one buffer input. The
+three root gates (``u_input.u_clock_gate`` for the tracker and write buffer,
+``u_pipe_gate`` for the gather and datapath, ``u_tables.u_clock_gate`` for
+the tables) are placed at the centre of the registers below each of them,
+so that each branch starts where its sinks are. Synthesis adds
+register-level gates below them.
 
-The tree builder balances the root gates' branches against the free
-registers by its own estimate. After the tree, buffers ahead of each root
-gate's clock pin bring the mean arrival of its registers to that of the free
-registers, within one buffer delay (about 0.1 ns at the slow corner). The
-``cfg_clk`` tree is short; its root gets buffers until the mean arrival of
-its registers meets that of ``clk``, because the shift mode times the two
-clocks in phase (section 5.4). In the functional mode the two clocks are
-asynchronous and each port budget counts from its own clock's mean arrival,
-so this latency costs no path. The flow writes the buffers it added to
+The clock network is most of the block's clock power, and the internal
+power of its buffers is most of that: at the workload of release 1.1, 5.38
+of its 7.82 mW, against 2.43 mW for charging its 48 pF of pins and 40 pF of
+wire. The buffers are therefore the smallest that meet the clock-pin slew
+limit (150 ps) and the kit's fanout limit of 8, per level of the tree:
+
+.. table:: Clock tree cells
+
+   ======================  ====================  ====================================
+   Level                   Cell                  Reason
+   ======================  ====================  ====================================
+   port                    sg13g2_buf_16         drives the trunk over up to 1.4 mm
+   trunk and branches      sg13g2_buf_8          300 µm spacing, fanout of 8
+   leaf                    sg13g2_buf_2 to _8    smallest with 120 ps at the slow corner
+   pad                     sg13g2_buf_2          arrival balancing, one load each
+   ======================  ====================  ====================================
+
+A leaf drives at most eight sinks within 60 µm: 8 × 2.9 fF of clock pins and
+about 20 fF of wire. A leaf starts as sg13g2_buf_2 (2.6 fF of input) and is
+moved up one size while a pin it drives sees more than 120 ps at the slow
+corner. This keeps 30 ps of the limit for the routed wires.
+
+The tree builder's own balancing of gated against free branches padded the
+free registers with chains of up to twenty buffers (2.6 mW in release 1.1),
+so it is turned off. Instead, the arrivals are balanced from the port down:
+the latest register arrival at the slow corner, less a tolerance of 0.10 ns,
+is the target, and every cell whose subtree ends earlier than the target by
+more than the tolerance gets a chain of sg13g2_buf_2 pad buffers ahead of
+it, one for about each 0.09 ns of the gap. Registers hung early on a branch
+net share one chain per eight. Each level is timed again after the level
+above it is padded, so that a gap is closed once, at the highest cell that
+can close it. The flow writes the pads per level to
 ``reports/clock_insertion.rpt``.
+
+The SRAM clock pins are tapped ahead of the registers that launch their
+inputs, which gives the SRAM inputs their hold margin at both corners
+(review finding R6). The ``cfg_clk`` tree is short. Its root gets pad
+buffers until the mean arrival of its registers meets that of ``clk``,
+because the shift mode times the two clocks in phase (section 5.4). In the
+functional mode the two clocks are asynchronous and each port budget counts
+from its own clock's mean arrival, so this latency costs no path.
+
+A root gate's enable comes from registers at the end of the tree, and its
+clock pin lies one branch above them. The enable path therefore has the
+period less the gate's lead over those registers (at most the depth of its
+branch, about 1.5 ns at the slow corner), and it is timed as a clock-gating
+check in both modes.

@@ -17,20 +17,55 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Root clock gates
 # ------------------------------------------------------------------------------
 
-# The two root gates go beside the clock port, so that they see the clock
-# well ahead of the leaves and their enables keep most of the period
-set root_gates {u_pipe_gate.u_icg u_tables.u_clock_gate.u_icg}
-set core [$block getCoreArea]
-set port_box [[$block findBTerm clk] getBBox]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set gate_x [expr {[$core xMin] + 10 * $dbu}]
-set gate_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+# Registers and SRAMs below a clock net, through buffers and clock gates
+proc clock_sinks_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *lgcp* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[string match sg13g2_buf_* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# Each root gate goes to the centre of the registers below it, so that its
+# branch starts where its sinks are and the trunk carries one net to it
+set root_gates {}
+foreach inst [$block getInsts] {
+  if {[string match *.u_icg [$inst getName]]} {
+    lappend root_gates [$inst getName]
+  }
+}
+if {[llength $root_gates] != 3} {
+  error "expected three root clock gates, found: $root_gates"
+}
 foreach name $root_gates {
   set inst [$block findInst $name]
-  $inst setLocation $gate_x $gate_y
+  set sum_x 0
+  set sum_y 0
+  set sinks [clock_sinks_below [[$inst findITerm GCLK] getNet]]
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $sinks]}]
+  set y [expr {$sum_y / [llength $sinks]}]
+  $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set gate_y [expr {$gate_y + $row_height}]
+  puts [format "Root gate %-28s at %7.1f %6.1f um, %d sinks" $name \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $sinks]]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -83,14 +118,19 @@ foreach inst [$block getInsts] {
 
 # Liberty's fanout limit of 8 binds the clock nets too, so the leaf clusters
 # hold eight sinks at most. The tree builder finds no layout for its dummy
-# loads on this kit (CTS-0118), so they are left out.
+# loads on this kit (CTS-0118), so they are left out. Its own balancing of
+# gated against free branches padded the free registers with chains of up to
+# twenty buffers (2.6 mW in run 013), so it is turned off and the arrivals
+# are balanced below, at the root of each early subtree.
 clock_tree_synthesis \
-  -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_2 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 300 \
+  -no_insertion_delay \
   -repair_clock_nets \
   -dont_use_dummy_load
 
@@ -98,7 +138,7 @@ clock_tree_synthesis \
 # buffer drove all sixteen buffers of its tree's last level. Each clock net
 # over eight loads gets a buffer for each group of at most eight loads,
 # grouped along x, until none is left.
-set split_cell  sg13g2_buf_16
+set split_cell  sg13g2_buf_8
 set split_index 0
 for {set round 0} {$round < 4} {incr round} {
   set split_nets 0
@@ -138,7 +178,7 @@ if {$split_nets} {
 # against the limit of 150. Each register further than sink_reach from the
 # driver of its clock net gets a buffer beside it, shared by the far
 # registers of that net within sink_group of each other, up to eight.
-set sink_cell  sg13g2_buf_8
+set sink_cell  sg13g2_buf_4
 set sink_reach 300.0
 set sink_group 60.0
 set sink_index 0
@@ -201,6 +241,7 @@ puts "Far clock sinks: $far_sinks registers over $sink_reach um from their net's
 # port drives every load of the port's net, so that the port sees one buffer
 # input and a short wire (0.02 pF estimated on run 011's placement).
 set port_buffer_cell sg13g2_buf_16
+set core [$block getCoreArea]
 set port_net [[$block findBTerm clk] getNet]
 set port_box [[$block findBTerm clk] getBBox]
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] clkport_buf]
@@ -222,151 +263,270 @@ write_db $build/5_1_clock_tree.odb
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Insertion delay at the root gates and the register clock
+# Leaf buffer sizes
 # ------------------------------------------------------------------------------
 
-# The tree builder matches the root gates' branches to the free registers
-# with its own delay estimate, and leaves the root-gated registers about
-# 0.3 ns ahead of the rest. Buffers ahead of each root gate's clock pin close
-# that lag. The register port's clock (cfg_clk) has a short tree of its own;
-# in shift mode the tester drives both clocks in phase, so its root gets
-# buffers until its registers' mean arrival meets that of clk. In functional
-# mode the two clocks are asynchronous and the port budgets count from each
-# clock's own mean arrival, so the added latency costs no path there.
-set delay_cell sg13g2_buf_8
+# A leaf drives registers and register-level gates only. The tree builder
+# drives the leaves below register-level gates with its root buffer, so every
+# leaf is first set to the smallest buffer and moves up one size while a pin
+# it drives sees more than leaf_slew at the slow corner. The 150 ps limit
+# applies at the typical corner, where slews are about a third shorter, which
+# leaves room for the routed wires.
+set leaf_slew  0.150
+set leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
-# Register instances below a clock net, through buffers and clock gates
-proc tree_registers {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match *lgcp* $master]} {
-        set output [$inst findITerm GCLK]
-      } elseif {[string match sg13g2_buf_* $master]} {
-        set output [$inst findITerm X]
-      } else {
-        # Database names escape brackets; timing names do not
-        lappend found [string map {\\ {}} [$inst getName]]
-        continue
-      }
-      if {[$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
-      }
-    }
+proc clock_cell_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match *lgcp* $master]} {
+    return [$inst findITerm GCLK]
   }
-  return $found
+  if {[string match sg13g2_buf_* $master]} {
+    return [$inst findITerm X]
+  }
+  return ""
 }
 
-# Register clock arrivals at the slow corner: {instance ns}
-proc register_arrivals {clock} {
+proc leaf_buffers {} {
+  global block
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ([[[$iterm getInst] getMaster] isBlock] || [clock_cell_output [$iterm getInst]] ne "")} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      lappend leaves $inst
+    }
+  }
+  return $leaves
+}
+
+proc worst_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+set leaves [leaf_buffers]
+foreach inst $leaves {
+  $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes 0]]
+}
+for {set round 0} {$round < [llength $leaf_sizes]} {incr round} {
   estimate_parasitics -placement
-  set found {}
+  set resized 0
+  foreach inst $leaves {
+    set size [lsearch $leaf_sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $leaf_sizes] - 1} continue
+    if {[worst_load_slew $inst] > $leaf_slew} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$size + 1}]]]
+      incr resized
+    }
+  }
+  puts "Leaf sizes, round $round: $resized of [llength $leaves] leaves one size up"
+  if {!$resized} break
+}
+set leaf_count {}
+foreach inst $leaves {
+  dict incr leaf_count [[$inst getMaster] getName]
+}
+puts "Leaf buffers: $leaf_count"
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Arrival balancing
+# ------------------------------------------------------------------------------
+
+# Register clock arrivals at the slow corner, keyed by database instance name
+proc clock_arrivals {clock} {
+  estimate_parasitics -placement
   set all [::clock_arrival::latencies [::clock_arrival::macros]]
   if {![dict exists $all $clock]} {
     error "no register arrival found for $clock"
   }
+  set found {}
   dict for {pin corners} [dict get $all $clock] {
-    dict set found [string map {\\ {}} [sta::get_full_name [$pin instance]]] \
-      [sta::time_sta_ui [dict get $corners slow]]
+    dict set found [[sta::sta_to_db_inst [$pin instance]] getName] [sta::time_sta_ui [dict get $corners slow]]
   }
   return $found
 }
 
-proc mean_of {arrivals names} {
-  set times [lmap name $names {
-    if {![dict exists $arrivals $name]} continue
-    dict get $arrivals $name
-  }]
-  if {![llength $times]} {
-    error "no register in the group"
+# An SRAM clock pin counts as if it were sram_clock_lead later, so that it is
+# balanced to lead its launch registers by that much
+proc sink_arrival {inst arrivals} {
+  set arrival [dict get $arrivals [$inst getName]]
+  if {[[$inst getMaster] isBlock]} {
+    set arrival [expr {$arrival + $::sram_clock_lead}]
   }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return $arrival
 }
 
-# Buffers in front of the given load pins, nearest to the first
-proc insert_delay {count pins prefix} {
-  global block dbu delay_cell
-  set first [lindex $pins 0]
-  set iterm [[$block findInst [file dirname $first]] findITerm [file tail $first]]
-  lassign [$iterm getAvgXY] found x y
-  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  for {set i 0} {$i < $count} {incr i} {
-    set name ${prefix}_[incr ::delay_index]
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pins] -location $location \
-      -buffer_name $name -net_name ${name}_net
-    # The tool may add a suffix to the name, so the new buffer is found as
-    # the driver of the first load
-    set buffer [[[$iterm getNet] getFirstOutput] getInst]
-    if {[[$buffer getMaster] getName] ne $delay_cell} {
-      error "no delay buffer found ahead of $first"
+proc subtree_latest {net arrivals} {
+  upvar #0 latest_below cache
+  set key [$net getName]
+  if {[info exists cache($key)]} {
+    return $cache($key)
+  }
+  set latest -1.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [clock_cell_output $inst]
+    if {$output ne "" && [$output getNet] ne "NULL"} {
+      set latest [expr {max($latest, [subtree_latest [$output getNet] $arrivals])}]
+    } elseif {[dict exists $arrivals [$inst getName]]} {
+      set latest [expr {max($latest, [sink_arrival $inst $arrivals])}]
     }
-    set iterm [$buffer findITerm A]
-    set pins [list [$buffer getName]/A]
   }
-}
-set ::delay_index 0
-
-set gated {}
-foreach gate $root_gates {
-  dict set gated $gate [tree_registers [[[$block findInst $gate] findITerm GCLK] getNet]]
-}
-set behind_gate {}
-dict for {gate names} $gated {
-  foreach name $names {
-    dict set behind_gate $name $gate
-  }
-}
-set arrivals [register_arrivals clk]
-set free [lmap name [dict keys $arrivals] {
-  if {[dict exists $behind_gate $name]} continue
-  set name
-}]
-
-set delay_lines {}
-foreach gate $root_gates {
-  for {set round 0} {$round < 4} {incr round} {
-    set arrivals [register_arrivals clk]
-    set lag [expr {[mean_of $arrivals $free] - [mean_of $arrivals [dict get $gated $gate]]}]
-    lappend delay_lines [format "%-28s lags the free registers by %6.3f ns" $gate $lag]
-    if {$lag < 0.06} break
-    # About 0.1 ns a buffer at the slow corner; measured again each round
-    insert_delay [expr {max(1, int(round($lag / 0.1)))}] [list $gate/CLK] root_delay
-  }
+  set cache($key) $latest
+  return $latest
 }
 
-set clk_mean [mean_of [register_arrivals clk] $free]
+# A chain of pad buffers ahead of the given pins of one net, the last of the
+# size that drives them
+proc insert_pads {iterms count last_cell} {
+  global block pad_cell
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+  set source [[lindex $iterms 0] getNet]
+  for {set i 0} {$i < $count} {incr i} {
+    set cell [expr {$i == 0 ? $last_cell : $pad_cell}]
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkpad_[incr ::pad_index]]
+    set pad_net [odb::dbNet_create $block clknet_clkpad_$::pad_index]
+    $pad_net setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $pad_net
+    }
+    [$pad findITerm A] connect $source
+    [$pad findITerm X] connect $pad_net
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    set iterms [list [$pad findITerm A]]
+  }
+}
+set ::pad_index 0
+
+# The deepest registers set the target. Walking down from the port, every
+# cell whose subtree ends earlier than the target by more than the tolerance
+# gets pad buffers ahead of it, about one per pad_delay of the gap; registers
+# hung early on a branch net share one chain. Each level is timed again
+# after the level above it is padded.
+set pad_cell  sg13g2_buf_2
+set pad_delay 0.09
+set tolerance 0.10
+set balance_lines {}
+set sram_clock_lead 0.30
+set arrivals [clock_arrivals clk]
+set register_times [dict values [dict remove $arrivals {*}[dict keys $sram_launch]]]
+set target [expr {[tcl::mathfunc::max {*}$register_times] - $tolerance}]
+set frontier [list [[$block findBTerm clk] getNet]]
+for {set level 1} {[llength $frontier]} {incr level} {
+  set arrivals [clock_arrivals clk]
+  array unset latest_below
+  set next {}
+  set padded 0
+  foreach net $frontier {
+    set early_registers {}
+    set register_gap 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set output [clock_cell_output $inst]
+      if {$output ne ""} {
+        if {[$output getNet] eq "NULL"} continue
+        lappend next [$output getNet]
+        set gap [expr {$target - [subtree_latest [$output getNet] $arrivals]}]
+        if {$gap > $tolerance && $gap < $target} {
+          set count [expr {int(($gap - $tolerance) / $pad_delay) + 1}]
+          insert_pads [list $iterm] $count $pad_cell
+          incr padded $count
+        }
+      } elseif {[[$inst getMaster] isBlock]} {
+        set gap [expr {$target - [sink_arrival $inst $arrivals]}]
+        if {$gap > $tolerance} {
+          set count [expr {int(($gap - $tolerance) / $pad_delay) + 1}]
+          insert_pads [list $iterm] $count $pad_cell
+          incr padded $count
+        }
+      } elseif {[dict exists $arrivals [$inst getName]]} {
+        set gap [expr {$target - [dict get $arrivals [$inst getName]]}]
+        if {$gap > $tolerance} {
+          lappend early_registers $iterm
+          set register_gap [expr {max($register_gap, $gap)}]
+        }
+      }
+    }
+    for {set first 0} {$first < [llength $early_registers]} {incr first 8} {
+      set count [expr {int(($register_gap - $tolerance) / $pad_delay) + 1}]
+      insert_pads [lrange $early_registers $first [expr {$first + 7}]] $count sg13g2_buf_4
+      incr padded $count
+    }
+  }
+  lappend balance_lines [format "level %2d  %4d nets  target %.3f ns  %4d pads" $level [llength $frontier] $target $padded]
+  set frontier $next
+}
+detailed_placement
+lassign [arrival_spread clk slow] earliest mean latest
+lappend balance_lines [format "clk arrival at slow after balancing: %.3f %.3f %.3f ns, %d pads" $earliest $mean $latest $::pad_index]
+
+# ------------------------------------------------------------------------------
+# Register port clock
+# ------------------------------------------------------------------------------
+
+# In shift mode the tester drives both clocks in phase, so the cfg_clk root
+# gets pad buffers until its registers' mean arrival meets that of clk. In
+# functional mode the two clocks are asynchronous and the port budgets count
+# from each clock's own mean arrival, so the added latency costs no path.
+proc mean_arrival {arrivals} {
+  return [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+}
+
+set clk_mean [mean_arrival [clock_arrivals clk]]
 for {set round 0} {$round < 4} {incr round} {
-  set cfg_arrivals [register_arrivals cfg_clk]
-  set lag [expr {$clk_mean - [mean_of $cfg_arrivals [dict keys $cfg_arrivals]]}]
-  lappend delay_lines [format "%-28s lags clk by %6.3f ns" cfg_clk $lag]
+  set lag [expr {$clk_mean - [mean_arrival [clock_arrivals cfg_clk]]}]
+  lappend balance_lines [format "cfg_clk lags clk by %6.3f ns" $lag]
   if {$lag < 0.06} break
   set port_net [[$block findBTerm cfg_clk] getNet]
-  set loads [lmap iterm [$port_net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-  insert_delay [expr {max(1, int(round($lag / 0.1)))}] $loads cfg_clk_delay
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  insert_pads $loads [expr {max(1, int(round($lag / $pad_delay)))}] $pad_cell
 }
 detailed_placement
 set handle [open $reports/clock_insertion.rpt w]
-puts $handle [join $delay_lines \n]
+puts $handle [join $balance_lines \n]
 close $handle
-puts [join $delay_lines \n]
+puts [join $balance_lines \n]
 
 # ------------------------------------------------------------------------------
 # SRAM clock taps
 # ------------------------------------------------------------------------------
 
-# The SRAM inputs need about 1 ns of hold at the slow corner. The tree builder
-# balances each SRAM with the registers through a chain of delay buffers, so
-# the SRAM clock pin is moved up its chain to the net that leads the
-# registers that launch into it by sram_clock_lead, allowing 0.2 ns for each
-# millimetre of wire. The lead also adds that time to the read path. Buffers
-# left without loads are removed.
-set sram_clock_lead 0.30
-
+# The SRAM inputs need about 1 ns of hold at the slow corner, so each SRAM
+# clock pin leads the registers that launch into it by sram_clock_lead. The
+# balancing above pads the pins that arrive earlier than that. A pin that
+# still arrives later is moved up its chain to the first net whose driver is
+# early enough, allowing 0.2 ns for each millimetre of wire, and buffers left
+# without loads are removed. The lead also adds that time to the read path.
 proc arrival_at {pin corner} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   return [sta::time_sta_ui [dict get [lindex [dict values $times] 0] $corner]]

@@ -123,6 +123,7 @@ module cuillin_ical #(
   ) u_input (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .in_valid         (in_valid),
     .in_data          (in_data),
     .flush_time       (flush_time),

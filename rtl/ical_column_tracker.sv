@@ -45,7 +45,8 @@ module ical_column_tracker #(
   output logic        st_pass,
   output logic        st_column_open,
   output logic        page_active,
-  output logic        page_pending
+  output logic        page_pending,
+  output logic        clock_request
 );
 
   // --------------------------------------------------------------------------
@@ -402,5 +403,17 @@ module ical_column_tracker #(
 
   assign st_flush       = flushing;
   assign st_column_open = column_open;
+
+  // --------------------------------------------------------------------------
+  // Clock request
+  // --------------------------------------------------------------------------
+
+  // Without a beat, every register here holds its value once nothing is
+  // held, no pass runs and the event pulses have ended. A flush and the
+  // period count run only while a column is held. The quiet count is the
+  // exception: it matters only while a column is held, and the beat that
+  // opens one clears it.
+  assign clock_request = (held != 2'd0) | pipe_clock_en | swap_request |
+                         ev_column | ev_stored | ev_drop_protocol | ev_drop_overflow | ev_drop_reset | ev_early | ev_flush;
 
 endmodule

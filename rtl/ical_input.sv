@@ -7,6 +7,7 @@ module ical_input #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic [63:0] in_data,
@@ -104,6 +105,26 @@ module ical_input #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // --------------------------------------------------------------------------
+  // Tracker and write buffer clock
+  // --------------------------------------------------------------------------
+
+  // The input registers above stay on the free clock, so that a beat in any
+  // cycle is taken. Their valid opens the gate for the edge after it.
+  logic tracker_busy;
+  logic buffer_busy;
+  logic input_gate_enable;
+  logic clk_input;
+
+  assign input_gate_enable = beat_valid | tracker_busy | buffer_busy;
+
+  ical_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (input_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_input)
+  );
+
+  // --------------------------------------------------------------------------
   // Column tracker
   // --------------------------------------------------------------------------
 
@@ -118,7 +139,7 @@ module ical_input #(
   ical_column_tracker #(
     .REACH (REACH)
   ) u_tracker (
-    .clk              (clk),
+    .clk              (clk_input),
     .rst_n            (rst_n),
     .beat_valid       (beat_valid),
     .quiet_clear      (quiet_clear),
@@ -153,7 +174,8 @@ module ical_input #(
     .st_pass          (st_pass),
     .st_column_open   (st_column_open),
     .page_active      (page_active),
-    .page_pending     (page_pending)
+    .page_pending     (page_pending),
+    .clock_request    (tracker_busy)
   );
 
   // --------------------------------------------------------------------------
@@ -161,7 +183,7 @@ module ical_input #(
   // --------------------------------------------------------------------------
 
   ical_write_buffer u_write_buffer (
-    .clk         (clk),
+    .clk         (clk_input),
     .rst_n       (rst_n),
     .push        (store),
     .push_word   ({store_beat[1][36:0], store_beat[0][36:0]}),
@@ -173,7 +195,8 @@ module ical_input #(
     .drain_valid (drain_valid),
     .drain_bank  (drain_bank),
     .drain_addr  (drain_addr),
-    .drain_word  (drain_word)
+    .drain_word  (drain_word),
+    .clock_request (buffer_busy)
   );
 
   // --------------------------------------------------------------------------

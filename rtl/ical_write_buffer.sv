@@ -18,7 +18,8 @@ module ical_write_buffer (
   output logic [1:0]  drain_valid,
   output logic [11:0] drain_bank,
   output logic [15:0] drain_addr,
-  output logic [73:0] drain_word
+  output logic [73:0] drain_word,
+  output logic        clock_request
 );
 
   localparam int ENTRIES = 16;
@@ -267,5 +268,13 @@ module ical_write_buffer (
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Clock request
+  // --------------------------------------------------------------------------
+
+  // With no entry and a zero level, only a push changes a register here. The
+  // level stays above zero for the edge after the last drain beat.
+  assign clock_request = (|entry_valid) | (level != 5'd0);
 
 endmodule

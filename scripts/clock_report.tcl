@@ -20,9 +20,10 @@ set corner   [setting CLOCK_CORNER ""]
 set output   [setting CLOCK_OUT ""]
 
 # Sign-off bounds only the port registers' distance from the mean arrival.
-# No limit applies to the spread over all registers, so a skew limit is
-# checked only where one is given.
-set skew_limit [setting CLOCK_SKEW_LIMIT ""]
+# The specification's limit on the spread over all registers applies to the
+# clocks named with it.
+set skew_limit  [setting CLOCK_SKEW_LIMIT ""]
+set skew_clocks [setting CLOCK_SKEW_CLOCKS "clk cfg_clk"]
 
 # Instances of the clock gate wrapper. Synthesis names its own leaf gates
 # _N_, so this pattern finds only the gates that the RTL places at the root.
@@ -238,7 +239,7 @@ foreach clock $clocks {
       $corner $clock $group $count $early $mean $late $skew $first $last]
     if {$group eq "all"} {
       lappend verdicts [format "%s %.3f ns" $clock $skew]
-      if {$skew_limit ne "" && $skew > $skew_limit} {
+      if {$skew_limit ne "" && $clock in $skew_clocks && $skew > $skew_limit} {
         lappend over $clock
       }
     }

@@ -13,6 +13,7 @@ from rtl_sim import ROOT, fail
 
 NAME = "idle power"
 LIMIT = 0.15
+LIMIT_MW = 6.0
 COLUMN = 384
 
 parser = argparse.ArgumentParser()
@@ -137,4 +138,6 @@ print(f"{'full':<6}  {full[0]:>6}-{full[1]:<6}  {full_power * 1e3:>9.3f}  {full_
 print(f"{'idle':<6}  {idle[0]:>6}-{idle[1]:<6}  {idle_power * 1e3:>9.3f}  {idle_pins:>14}")
 verdict = "PASS" if ratio <= LIMIT else "FAIL"
 print(f"{verdict} idle power: {100 * ratio:.1f} % of full load (limit {100 * LIMIT:.0f} %), macros excluded")
-raise SystemExit(0 if ratio <= LIMIT else 1)
+verdict_mw = "PASS" if idle_power * 1e3 <= LIMIT_MW else "FAIL"
+print(f"{verdict_mw} idle power: {idle_power * 1e3:.3f} mW (limit {LIMIT_MW:.1f} mW), macros excluded")
+raise SystemExit(0 if ratio <= LIMIT and idle_power * 1e3 <= LIMIT_MW else 1)

@@ -122,3 +122,11 @@ built     = "$build/views/cuillin_ical_shift_slow.lib"
 [[rebuilt]]
 committed = "views/cuillin_ical_shift_fast.lib"
 built     = "$build/views/cuillin_ical_shift_fast.lib"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"             # workload average at typical, release 1.2
+max    = 16.0

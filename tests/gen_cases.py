@@ -1704,6 +1704,156 @@ def case_random(folder, name, seed, hostile):
 
 
 # =============================================================================
+# Long idle behind the input clock gate
+# =============================================================================
+
+# Edges with nothing left to do before the column that ends an idle stretch.
+# The gate check wants the enable low for 1000 edges before that beat, or
+# before the swap request that comes just ahead of it.
+IDLE_CLOSED = 3000
+SWAP_CLOSED = 2000
+SHORT_CLOSED = 300
+
+# Stim edges from each swap request to the first beat of its column. The
+# write reaches the core 6 to 9 edges after its stim edge, with the phase of
+# cfg_clk, so these leads put the beat from a few edges before the write to a
+# few after it. The gate check reports which trial has the beat in the cycle
+# after the write.
+SWAP_LEADS = (6, 7, 8, 9, 10, 11, 12)
+
+
+def settled(last, flush_time):
+    """Edge by which the flush of the held columns and its last pass have ended."""
+    return flush_end(last, flush_time) + 3 + LATENCY
+
+
+class ResetWatch(model.Model):
+    """The model, noting its write buffer and held columns at each core reset."""
+
+    def _power_up(self):
+        super()._power_up()
+        self.at_resets = []
+
+    def _reset_core(self, release):
+        if hasattr(self, "at_resets") and hasattr(self, "buffer"):
+            self.at_resets.append((len(self.buffer) + (self.pending_store is not None), len(self.columns)))
+        super()._reset_core(release)
+
+
+def case_long_idle(folder, name="long_idle", closed=IDLE_CLOSED):
+    case = Case(name, 1808)
+    rng = case.random
+    flush_time = MIN_PERIOD
+    kernels = [random_kernels(rng, 2.0), random_kernels(rng, 2.0)]
+    gains = [random_gains(rng), random_gains(rng)]
+    low = range(32)
+    edge = setup(case, SETUP, flush=flush_time, kernels=kernels[0], gains=gains[0])
+    edge = case.write_all(edge, table_writes(1, kernels[1], gains[1], channels=low))
+    terrain = Terrain(rng)
+    number = 0
+
+    def column(start, counts, frame=False, gaps=None):
+        nonlocal number
+        returns = terrain.column(number, counts)
+        number += 1
+        return case.column(start, returns, frame=frame, gaps=gaps)
+
+    # One column, then idle until its flush and the flush's last pass have
+    # ended, and IDLE_CLOSED edges more. The next column's first beat comes
+    # in the first cycle after, with a gap behind it so that a stale quiet
+    # count would flush at once, and the column after it comes at exactly
+    # the minimum period.
+    last = column(edge + SETTLE, full_counts(), frame=True)
+    first = settled(last, flush_time) + closed
+    gaps = [0, 2] + [0] * 382
+    column(first, full_counts(), frame=True, gaps=gaps)
+    last = column(first + MIN_PERIOD, full_counts())
+    idle_columns = [first]
+
+    # Swap requests after idle, each followed by a column whose first beat
+    # falls near the edge at which the request is written. The frame-start
+    # flag goes on that column, or on the one after it.
+    page_checks = []
+    active = 0
+    for trial, lead in enumerate(SWAP_LEADS):
+        first = settled(last, flush_time) + SWAP_CLOSED
+        case.write(first - lead, REG_PAGE, 1)
+        on_first = trial % 2 == 0
+        column(first, full_counts(low), frame=on_first, gaps=[0, 2] + [0] * 94)
+        column(first + MIN_PERIOD, full_counts(low), frame=not on_first)
+        last = column(first + 2 * MIN_PERIOD, random_counts(rng, 0.7, channels=low))
+        case.read(first + 150, REG_PAGE)
+        page_checks.append((first + 150, 1 | active << 1))
+        active ^= 1
+        idle_columns.append(first)
+        done = settled(last, flush_time) + MARGIN
+        case.read(done, REG_PAGE)
+        page_checks.append((done, active << 1))
+    assert active == 1
+    idle = settled(last, flush_time)
+    _, before = case.counters(idle + 2 * MARGIN)
+
+    # Core reset while a pass runs and a one-bank column fills the write
+    # buffer, with three columns held. Page 1 is active, so the column
+    # processed before the reset keeps to its channels; the two after it are
+    # lost. The next column comes at the first edge that takes beats.
+    start = idle + SWAP_CLOSED
+    column(start, full_counts(low), frame=True)
+    column(start + MIN_PERIOD, full_counts())
+    crowded = start + 2 * MIN_PERIOD
+    column(crowded, crowded_counts(rng, 1, 200, 0))
+    assertion = crowded + 30
+    case.core_reset(assertion, 6)
+    release = assertion + 6
+    case.read(release, REG_PAGE)
+    page_checks.append((release, 0))
+    start = release + SCRUB_END
+    column(start, full_counts(), frame=True)
+    column(start + MIN_PERIOD, full_counts())
+
+    # Configuration reset from inside the next one-bank column to the
+    # minimum period, while that column's pass runs; the column after it
+    # comes in the first cycle after the reset ends. The configuration
+    # registers already hold their reset values but for the flush time.
+    crowded = start + 2 * MIN_PERIOD
+    column(crowded, crowded_counts(rng, 2, 200, 0))
+    cfg_start = crowded + 30
+    cfg_length = MIN_PERIOD - 1 - 30
+    case.config_reset(cfg_start, cfg_length)
+    after = cfg_start + cfg_length + 1
+    assert after == crowded + MIN_PERIOD
+    case.read(after, REG_FLUSH_TIME)
+    column(after, full_counts())
+    last = column(after + MIN_PERIOD, full_counts())
+
+    edge = settled(last, model.RESET_FLUSH_TIME) + MARGIN
+    edge, reads = case.counters(edge)
+    case.end(edge + 300)
+    outputs, values = case.save(folder)
+    for at, expect in page_checks:
+        assert values[(at, REG_PAGE)] == expect, (at, values[(at, REG_PAGE)], expect)
+    assert values[(after, REG_FLUSH_TIME)] == model.RESET_FLUSH_TIME
+    for counts in (before, reads):
+        assert values[(counts[REG_DROP_PROTOCOL], REG_DROP_PROTOCOL)] == 0
+        assert values[(counts[REG_EARLY_COLUMNS], REG_EARLY_COLUMNS)] == 0
+    scrubbed = sum(1 for event in case.events if event[0] == "B" and release + 2 <= event[1] < start)
+    assert scrubbed and values[(reads[REG_DROP_RESET], REG_DROP_RESET)] == scrubbed
+
+    # Every column after idle leaves whole
+    starts = [at for at, data in outputs if unpack_output(data)["column_start"]]
+    for begin in idle_columns:
+        first_out = min(at for at in starts if at > begin)
+        count = sum(1 for at, _ in outputs if first_out <= at < min([at for at in starts if at > first_out] + [1 << 40]))
+        assert count in (384, 96), (begin, count)
+
+    # The buffer holds words and three columns are held when the core reset comes
+    watch = ResetWatch(reach=REACH)
+    watch.run(sorted(case.events, key=lambda event: event[1]))
+    words, held = watch.at_resets[-1]
+    assert words >= 8 and held >= 3, (words, held)
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
@@ -1719,6 +1869,8 @@ CASES = {
     "protocol":   case_protocol,
     "random_a":   lambda folder: case_random(folder, "random_a", 2101, False),
     "random_b":   lambda folder: case_random(folder, "random_b", 2202, True),
+    "long_idle":  case_long_idle,
+    "short_idle": lambda folder: case_long_idle(folder, "short_idle", SHORT_CLOSED),
 }
 
 
