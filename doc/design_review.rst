@@ -77,3 +77,51 @@ sign-off check that covers it. The runs are those of the testbench
          checked stream can fill the write buffer, so              the specification says so.                      DROP_OVERFLOW stays 0; no stimulus
          the overflow guard cannot be reached.                                                                     at the ports can make it count
    ====  ==============================================  ========  ==============================================  ==================================
+
+2. Clock and gating change of release 1.2
+==========================================
+
+Release 1.2 adds the write-buffer and tracker root gate and rebuilds the
+clock tree for power (specification, sections 5.1 and 8.3). The changed plan
+was reviewed in the same way before the RTL and flow change, by working
+through a root gate's enable against its early clock, both resets in
+mid-traffic, scan shift through every gate, a column after a long idle, hold
+after the new tree and the ``cfg_clk`` alignment in shift mode. The cases
+that held were the enable timing of the root gates at slow and fast, a
+column after a long idle edge by edge, the quiet-count exception, both
+resets, the root gates in shift mode and the ``cfg_clk`` alignment.
+
+.. table:: Findings on the clock and gating change
+
+   ====  ==============================================  ========  ==============================================  ==================================
+   ID    Failing case                                    Severity  Fix                                             Covered by
+   ====  ==============================================  ========  ==============================================  ==================================
+   K1    The plan named ``scan_en`` as the test enable   serious   Every gate is an sg13g2_slgcp_1 whose test      scan shift script on the final
+         of the root gates only. A register-level gate             enable the scan step connects to ``scan_en``;   layout (8 chains)
+         with its enable flop shifted to 0 would stop              section 5.1 says so.
+         its registers for an edge in shift mode.
+   K2    The plan did not say where the counters are.    serious   The counters, configuration registers and the   run ``protocol`` (each counter
+         Behind the input gate, a counter clear                    port's core half are on the free clock;         cleared and read back 100 edges
+         written while idle would get no edge.                     section 5.1 says so.                            after the last flush ends)
+   K3    "Until the last return of the pass leaves"      moderate  Section 5.1 gives the pipeline gate's window    runs ``sparse``, ``quiet`` and
+         left the pipeline gate's window undefined; a              in edges, n + 1 to n + 403 at REACH 1, as the   ``long_idle``
+         sparse column would stop the invalidation                 RTL has it since release 1.0.
+         writes early.
+   K4    Padding every early subtree to the target       moderate  SRAM clock pins are tapped early and padded     sign-off hold at both corners;
+         would remove the SRAM clock lead of finding               to lead their launch registers by 0.30 ns at    hold-buffer area script;
+         R6, and hold at the SRAM inputs fails by up to            slow; hold repair covers the rest. Section 8.3  ``reports/sram_clock_taps.rpt``
+         0.71 ns at slow.                                          states the lead and the free clock of the
+                                                                   SRAMs.
+   K5    Balanced at slow only, the sg13g2_buf_2 pads    moderate  Hold is repaired at both corners; the fast      sign-off hold at fast;
+         scale to 0.42 at fast against about 0.5 for               skew and the hold cells it costs are recorded.  ``make measure-clock`` at fast;
+         the rest of the tree, so a padded branch leads                                                            hold-buffer area script
+         by 0.12 to 0.15 ns at fast.
+   K6    A clock gate drives 21 fF at 150 ps, and a      moderate  Each gate drives the tree builder's buffers;    sign-off ``clocks`` (clock-pin
+         shared pad chain ending in sg13g2_buf_2 is at             a shared chain ends in sg13g2_buf_4.            slew at typical)
+         the slew limit before any wire.
+   K7    One sg13g2_buf_16 cannot drive a 1.4 mm         minor     The port buffer drives the first trunk          section 8.3
+         trunk within 150 ps.                                      segment, and sg13g2_buf_8 stages follow at
+                                                                   300 µm.
+   K8    A pad takes 0.096 to 0.101 ns at slow, not      minor     The flow sizes chains at 0.10 ns a pad.         ``reports/clock_insertion.rpt``
+         0.09, so chains overshoot by 7 to 12%.
+   ====  ==============================================  ========  ==============================================  ==================================

@@ -364,11 +364,18 @@ flush has ended starts afresh, with an empty k − 1.
 The two clocks are asynchronous. All registers, counters and tables are in
 the ``clk`` domain. The register port's handshake crosses once each way
 through two-stage synchronizers. Clock gates (sg13g2_slgcp_1) sit near the
-root: one for the gather, lanes, reduction and recalibration, enabled from the
-processing trigger until the last return of the pass leaves, one for the write
-buffer and input tracker, one for the table logic, and register-level gates
-below them. Each root gate's test enable is ``scan_en``, so every register
-shifts in scan mode.
+root: one for the gather, lanes, reduction and recalibration, one for the
+write buffer and input tracker, one for the table logic, and register-level
+gates below them. Every gate, root and register-level, has its test enable
+on ``scan_en`` (the scan step connects the register-level gates), so every
+register shifts in scan mode. The configuration registers, the counters and
+the register port's core half are on the free clock.
+
+The pipeline gate passes every edge from n + 1 to n + 403 at REACH 1, where
+the processing trigger is taken at edge n, whatever the returns of the pass.
+The pass reads its first word at edge n + 2 and its last 383 edges later, its
+last output beat follows 3 × (REACH + 1) + 10 edges after that, and the gate
+runs two edges beyond it. The gate is also open during a core reset.
 
 The input registers (``in_valid`` and the beat fields) stay on the free
 clock, so that a beat is taken in any cycle. The write-buffer and tracker gate
@@ -545,7 +552,7 @@ the Metal5 where it crosses.
 8.3 Clocks
 ----------
 
-``clk`` and ``cfg_clk`` enter on the west edge. A sg13g2_buf_16 beside the
+``clk`` and ``cfg_clk`` enter on the west edge. An sg13g2_buf_16 beside the
 ``clk`` port drives the trunk, so that the port sees one buffer input. The
 three root gates (``u_input.u_clock_gate`` for the tracker and write buffer,
 ``u_pipe_gate`` for the gather and datapath, ``u_tables.u_clock_gate`` for
@@ -564,39 +571,46 @@ limit (150 ps) and the kit's fanout limit of 8, per level of the tree:
    ======================  ====================  ====================================
    Level                   Cell                  Reason
    ======================  ====================  ====================================
-   port                    sg13g2_buf_16         drives the trunk over up to 1.4 mm
+   port                    sg13g2_buf_16         drives the first trunk segment
    trunk and branches      sg13g2_buf_8          300 µm spacing, fanout of 8
-   leaf                    sg13g2_buf_2 to _8    smallest with 120 ps at the slow corner
+   leaf                    sg13g2_buf_2 to _8    smallest with 150 ps at the slow corner
    pad                     sg13g2_buf_2          arrival balancing, one load each
+   shared pad end          sg13g2_buf_4          up to eight registers
    ======================  ====================  ====================================
 
-A leaf drives at most eight sinks within 60 µm: 8 × 2.9 fF of clock pins and
-about 20 fF of wire. A leaf starts as sg13g2_buf_2 (2.6 fF of input) and is
-moved up one size while a pin it drives sees more than 120 ps at the slow
-corner. This keeps 30 ps of the limit for the routed wires.
+A leaf drives at most eight sinks within 60 µm: 8 × 2.75 fF of clock pins
+and about 20 fF of wire. A leaf starts as sg13g2_buf_2 (2.45 fF of input)
+and is moved up one size while a pin it drives sees more than 150 ps at the
+slow corner. The limit applies at the typical corner, where slews are about
+a third shorter, which keeps room for the routed wires.
 
 The tree builder's own balancing of gated against free branches padded the
 free registers with chains of up to twenty buffers (2.6 mW in release 1.1),
-so it is turned off. Instead, the arrivals are balanced from the port down:
-the latest register arrival at the slow corner, less a tolerance of 0.10 ns,
-is the target, and every cell whose subtree ends earlier than the target by
-more than the tolerance gets a chain of sg13g2_buf_2 pad buffers ahead of
-it, one for about each 0.09 ns of the gap. Registers hung early on a branch
-net share one chain per eight. Each level is timed again after the level
-above it is padded, so that a gap is closed once, at the highest cell that
-can close it. The flow writes the pads per level to
-``reports/clock_insertion.rpt``.
+so it is turned off. Instead, the arrivals are balanced from the port down.
+The target is the latest register arrival at the slow corner less a
+tolerance of 0.10 ns. Every cell whose subtree ends earlier than the target
+by more than the tolerance gets a chain of sg13g2_buf_2 pad buffers ahead of
+it, and registers hung early on a branch net share one chain per eight,
+ending in an sg13g2_buf_4. A pad takes 0.10 to 0.12 ns at the slow corner
+with its wire once legalized. An overshoot cannot be undone further down,
+so a chain is counted at 0.12 ns a pad, and a subtree left early is padded
+again one level below. Each level is legalized and timed again before the
+next. A subtree thus ends within the tolerance on either side of the
+target, which bounds the skew at 0.20 ns plus the spread within a leaf
+net. The flow writes the pads per level to ``reports/clock_insertion.rpt``.
 
-The SRAM clock pins are tapped ahead of the registers that launch their
-inputs, which gives the SRAM inputs their hold margin at both corners
-(review finding R6). The ``cfg_clk`` tree is short. Its root gets pad
-buffers until the mean arrival of its registers meets that of ``clk``,
-because the shift mode times the two clocks in phase (section 5.4). In the
-functional mode the two clocks are asynchronous and each port budget counts
-from its own clock's mean arrival, so this latency costs no path.
+The SRAM clock pins are on the free clock. Each is tapped early in the tree
+and padded with the registers, to lead the registers that launch its inputs
+by 0.30 ns at the slow corner, and hold repair adds what the SRAM inputs
+need beyond that at both corners (review findings R6 and K4). The
+``cfg_clk`` tree is short. Its root gets pad buffers until the mean arrival
+of its registers meets that of ``clk``, because the shift mode times the two
+clocks in phase (section 5.4). In the functional mode the two clocks are
+asynchronous and each port budget counts from its own clock's mean arrival,
+so this latency costs no path.
 
 A root gate's enable comes from registers at the end of the tree, and its
-clock pin lies one branch above them. The enable path therefore has the
-period less the gate's lead over those registers (at most the depth of its
-branch, about 1.5 ns at the slow corner), and it is timed as a clock-gating
-check in both modes.
+clock pin lies a branch above them. After balancing, the root gates' clock
+pins arrive 1.2 to 1.4 ns after the ``clk`` pin at the slow corner, about
+2.0 ns ahead of the registers, so the enable path has the period less about
+2.0 ns. It is timed as a clock-gating check in both modes.

@@ -342,10 +342,19 @@ puts "Leaf buffers: $leaf_count"
 detailed_placement
 
 # ------------------------------------------------------------------------------
-# Arrival balancing
+# Clock arrivals
 # ------------------------------------------------------------------------------
 
-# Register clock arrivals at the slow corner, keyed by database instance name
+proc arrival_at {pin corner} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk $corner]} {
+    error "no clk arrival at [get_full_name $pin] at $corner: $times"
+  }
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+# Register and SRAM clock arrivals at the slow corner, keyed by database
+# instance name
 proc clock_arrivals {clock} {
   estimate_parasitics -placement
   set all [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -356,8 +365,94 @@ proc clock_arrivals {clock} {
   dict for {pin corners} [dict get $all $clock] {
     dict set found [[sta::sta_to_db_inst [$pin instance]] getName] [sta::time_sta_ui [dict get $corners slow]]
   }
+  if {$clock eq "clk"} {
+    foreach sram [dict keys $::sram_launch] {
+      dict set found $sram [arrival_at [get_pins $sram/A_CLK] slow]
+    }
+  }
   return $found
 }
+
+# ------------------------------------------------------------------------------
+# SRAM clock taps
+# ------------------------------------------------------------------------------
+
+# The SRAM inputs need about 1 ns of hold at the slow corner, so each SRAM
+# clock pin is to lead the registers that launch into it by sram_clock_lead
+# once the arrivals are balanced. Before balancing, each pin is moved up its
+# chain to the first net whose driver is early enough for the balancing to
+# pad it to that lead, allowing 0.2 ns for each millimetre of wire, and
+# buffers left without loads are removed. Tapped after balancing, a pin
+# loaded a pad chain and made the registers below it 0.45 ns late. The lead
+# also adds that time to the read path.
+set sram_clock_lead 0.30
+set tolerance       0.10
+set register_arrivals [dict remove [clock_arrivals clk] {*}[dict keys $sram_launch]]
+set balance_target [expr {[tcl::mathfunc::max {*}[dict values $register_arrivals]] - $tolerance}]
+
+proc driver_pin {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+}
+
+proc launch_mean {sram corner} {
+  global sram_launch
+  set times [lmap name [dict get $sram_launch $sram] { arrival_at [get_pins $name/CLK] $corner }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc sram_lead {sram corner} {
+  return [expr {[launch_mean $sram $corner] - [arrival_at [get_pins $sram/A_CLK] $corner]}]
+}
+
+sta::worst_slack -max
+set tap_lines {}
+set moves {}
+dict for {sram launch} $sram_launch {
+  set clock_pin [[$block findInst $sram] findITerm A_CLK]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set target [expr {$balance_target - $sram_clock_lead - $tolerance}]
+  set tree_lead [sram_lead $sram slow]
+
+  set net [$clock_pin getNet]
+  set levels 0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+    if {[arrival_at [driver_pin $net] slow] + 0.0002 * $distance <= $target} break
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+    set net [$input getNet]
+    incr levels
+  }
+  dict set moves $sram $net
+  lappend tap_lines [format "%-32s tree lead %6.3f ns, tapped %d buffers up on %s" \
+    $sram $tree_lead $levels [$net getName]]
+}
+
+dict for {sram net} $moves {
+  set clock_pin [[$block findInst $sram] findITerm A_CLK]
+  set old_net [$clock_pin getNet]
+  $clock_pin connect $net
+  while {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+    set buffer [[$old_net getFirstOutput] getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old_net
+    set old_net $input_net
+  }
+}
+
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Arrival balancing
+# ------------------------------------------------------------------------------
 
 # An SRAM clock pin counts as if it were sram_clock_lead later, so that it is
 # balanced to lead its launch registers by that much
@@ -424,17 +519,16 @@ set ::pad_index 0
 
 # The deepest registers set the target. Walking down from the port, every
 # cell whose subtree ends earlier than the target by more than the tolerance
-# gets pad buffers ahead of it, about one per pad_delay of the gap; registers
-# hung early on a branch net share one chain. Each level is timed again
-# after the level above it is padded.
+# gets pad buffers ahead of it, and registers hung early on a branch net
+# share one chain. A pad takes 0.10 to 0.12 ns at slow with its wire once
+# legalized. A chain counted at 0.10 ns a pad overshot by up to 0.27 ns, and
+# an overshoot cannot be undone below, so chains are counted at the longer
+# figure and a subtree left early is padded again a level down. Each level
+# is legalized and timed again before the next.
 set pad_cell  sg13g2_buf_2
-set pad_delay 0.09
-set tolerance 0.10
+set pad_delay 0.12
 set balance_lines {}
-set sram_clock_lead 0.30
-set arrivals [clock_arrivals clk]
-set register_times [dict values [dict remove $arrivals {*}[dict keys $sram_launch]]]
-set target [expr {[tcl::mathfunc::max {*}$register_times] - $tolerance}]
+set target $balance_target
 set frontier [list [[$block findBTerm clk] getNet]]
 for {set level 1} {[llength $frontier]} {incr level} {
   set arrivals [clock_arrivals clk]
@@ -461,7 +555,7 @@ for {set level 1} {[llength $frontier]} {incr level} {
         set gap [expr {$target - [sink_arrival $inst $arrivals]}]
         if {$gap > $tolerance} {
           set count [expr {int(($gap - $tolerance) / $pad_delay) + 1}]
-          insert_pads [list $iterm] $count $pad_cell
+          insert_pads [list $iterm] $count sg13g2_buf_4
           incr padded $count
         }
       } elseif {[dict exists $arrivals [$inst getName]]} {
@@ -479,9 +573,12 @@ for {set level 1} {[llength $frontier]} {incr level} {
     }
   }
   lappend balance_lines [format "level %2d  %4d nets  target %.3f ns  %4d pads" $level [llength $frontier] $target $padded]
+  if {$padded} {
+    detailed_placement
+  }
   set frontier $next
 }
-detailed_placement
+estimate_parasitics -placement
 lassign [arrival_spread clk slow] earliest mean latest
 lappend balance_lines [format "clk arrival at slow after balancing: %.3f %.3f %.3f ns, %d pads" $earliest $mean $latest $::pad_index]
 
@@ -497,7 +594,7 @@ proc mean_arrival {arrivals} {
   return [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 }
 
-set clk_mean [mean_arrival [clock_arrivals clk]]
+set clk_mean [mean_arrival [dict remove [clock_arrivals clk] {*}[dict keys $sram_launch]]]
 for {set round 0} {$round < 4} {incr round} {
   set lag [expr {$clk_mean - [mean_arrival [clock_arrivals cfg_clk]]}]
   lappend balance_lines [format "cfg_clk lags clk by %6.3f ns" $lag]
@@ -517,80 +614,6 @@ puts $handle [join $balance_lines \n]
 close $handle
 puts [join $balance_lines \n]
 
-# ------------------------------------------------------------------------------
-# SRAM clock taps
-# ------------------------------------------------------------------------------
-
-# The SRAM inputs need about 1 ns of hold at the slow corner, so each SRAM
-# clock pin leads the registers that launch into it by sram_clock_lead. The
-# balancing above pads the pins that arrive earlier than that. A pin that
-# still arrives later is moved up its chain to the first net whose driver is
-# early enough, allowing 0.2 ns for each millimetre of wire, and buffers left
-# without loads are removed. The lead also adds that time to the read path.
-proc arrival_at {pin corner} {
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [sta::time_sta_ui [dict get [lindex [dict values $times] 0] $corner]]
-}
-
-proc driver_pin {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return ""
-  }
-  return [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-}
-
-proc launch_mean {sram corner} {
-  global sram_launch
-  set times [lmap name [dict get $sram_launch $sram] { arrival_at [get_pins $name/CLK] $corner }]
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-proc sram_lead {sram corner} {
-  return [expr {[launch_mean $sram $corner] - [arrival_at [get_pins $sram/A_CLK] $corner]}]
-}
-
-sta::worst_slack -max
-set tap_lines {}
-set moves {}
-dict for {sram launch} $sram_launch {
-  set clock_pin [[$block findInst $sram] findITerm A_CLK]
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set target [expr {[launch_mean $sram slow] - $sram_clock_lead}]
-  set tree_lead [sram_lead $sram slow]
-
-  set net [$clock_pin getNet]
-  set levels 0
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-    if {[arrival_at [driver_pin $net] slow] + 0.0002 * $distance <= $target} break
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
-    set net [$input getNet]
-    incr levels
-  }
-  dict set moves $sram $net
-  lappend tap_lines [format "%-32s tree lead %6.3f ns, tapped %d buffers up on %s" \
-    $sram $tree_lead $levels [$net getName]]
-}
-
-dict for {sram net} $moves {
-  set clock_pin [[$block findInst $sram] findITerm A_CLK]
-  set old_net [$clock_pin getNet]
-  $clock_pin connect $net
-  while {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
-    set buffer [[$old_net getFirstOutput] getInst]
-    set input_net [[$buffer findITerm A] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $old_net
-    set old_net $input_net
-  }
-}
-
-detailed_placement
 estimate_parasitics -placement
 sta::worst_slack -max
 dict for {sram launch} $sram_launch {
