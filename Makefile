@@ -251,7 +251,7 @@ SCAN_DB      ?= $(BUILD)/4_place.odb
 .PHONY: measure-idle-power measure-scan
 .PHONY: measure-latency-case measure-unknown-case measure-fanout-case measure-hold-case
 .PHONY: measure-utilization-case measure-idle-power-case measure-scan-case
-.PHONY: measure-clock measure-clock-slow measure-clock-fast measure-clock-case
+.PHONY: measure-clock measure-clock-slow measure-clock-fast measure-clock-case measure-clock-skew-case
 .PHONY: measure-clock-power measure-clock-power-case
 .PHONY: read-views read-views-case read-views-derate-case $(addprefix read-views-,lef $(TIMING_VIEWS))
 
@@ -259,7 +259,8 @@ measure: measure-latency measure-unknown measure-fanout measure-hold measure-uti
   measure-idle-power measure-scan measure-clock
 
 measure-cases: measure-latency-case measure-unknown-case measure-fanout-case measure-hold-case \
-  measure-utilization-case measure-idle-power-case measure-scan-case measure-clock-case
+  measure-utilization-case measure-idle-power-case measure-scan-case measure-clock-case \
+  measure-clock-skew-case
 
 measure-latency:
 	python3 scripts/measure_latency.py
@@ -350,6 +351,15 @@ measure-clock-slow measure-clock-fast: measure-clock-%: $(CLOCK_DB)
 	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(basename $(CLOCK_DB))_$*.spef CLOCK_CORNER=$* \
 	  CLOCK_OUT=$(CLOCK_REPORT)/$*.rpt $(if $(filter slow,$*),CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_SKEW_CLOCKS=clk) \
 	  $(MEASURE) -log $(CLOCK_REPORT)/$*.log scripts/clock_report.tcl
+
+# The tree as the tree builder leaves it, before its arrivals are balanced,
+# must miss the skew limit
+measure-clock-skew-case: $(BUILD)/5_cts.odb
+	@mkdir -p $(CLOCK_REPORT)
+	! CLOCK_DB=$(BUILD)/5_1_clock_tree.odb CLOCK_ESTIMATE=placement CLOCK_CORNER=slow \
+	  CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_SKEW_CLOCKS=clk CLOCK_OUT=$(CLOCK_REPORT)/skew_case.rpt \
+	  $(MEASURE) -log $(CLOCK_REPORT)/skew_case.log scripts/clock_report.tcl
+	grep -q "^FAIL clock report: register skew at slow clk [0-9.]* ns" $(CLOCK_REPORT)/skew_case.log
 
 # The register port's clock tree ends in a buffer that drives nothing
 measure-clock-case:

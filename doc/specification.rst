@@ -598,6 +598,11 @@ again one level below. Each level is legalized and timed again before the
 next. A subtree thus ends within the tolerance on either side of the
 target, which bounds the skew at 0.20 ns plus the spread within a leaf
 net. The flow writes the pads per level to ``reports/clock_insertion.rpt``.
+Extraction then moves whole branches against the wire estimates, so the
+functional ECO round on the routed layout measures each root gate's branch
+mean at the slow corner and pads ahead of each gate whose mean is earlier
+than the latest branch mean by more than half a pad
+(``reports/6_3_eco_alignment.rpt``).
 
 The SRAM clock pins are on the free clock. Each is tapped early in the tree
 and padded with the registers, to lead the registers that launch its inputs

@@ -42,6 +42,107 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# ------------------------------------------------------------------------------
+# Branch alignment
+# ------------------------------------------------------------------------------
+
+# The tree is balanced on wire estimates, and extraction moves whole
+# branches: in the first full run of release 1.2 the registers below
+# u_pipe_gate came 0.14 ns ahead of those below the input gate, which took
+# the register skew at slow to 0.408 ns. In the functional round, each root
+# gate whose registers' mean arrival at slow is earlier than the latest
+# branch mean by more than half a pad gets pads ahead of its clock pin.
+proc registers_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *lgcp* $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[string match sg13g2_buf_* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  return $found
+}
+
+proc branch_means {gates} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  set means {}
+  set gated {}
+  dict for {gate names} $gates {
+    set times [lmap name $names {
+      if {![dict exists $arrivals $name]} continue
+      dict get $arrivals $name
+    }]
+    dict set means $gate [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    foreach name $names {
+      dict set gated $name 1
+    }
+  }
+  set times [lmap name [dict keys $arrivals] {
+    if {[dict exists $gated $name]} continue
+    dict get $arrivals $name
+  }]
+  dict set means free [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  return $means
+}
+
+if {$mode eq "func"} {
+  set pad_cell  sg13g2_buf_2
+  set pad_delay 0.10
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match *.u_icg [$inst getName]]} {
+      dict set gates [$inst getName] [registers_below [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  set means [branch_means $gates]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set alignment_lines {}
+  set pad_index 0
+  dict for {gate mean} $means {
+    set count [expr {$gate eq "free" ? 0 : int(round(($latest - $mean) / $pad_delay))}]
+    lappend alignment_lines [format "%-28s mean %.3f ns at slow, %d pads" $gate $mean $count]
+    if {!$count} continue
+    set iterm [[$block findInst $gate] findITerm CLK]
+    lassign [$iterm getAvgXY] found x y
+    for {set i 0} {$i < $count} {incr i} {
+      set source [$iterm getNet]
+      set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] clkpad_eco_[incr pad_index]]
+      set pad_net [odb::dbNet_create $block clknet_clkpad_eco_$pad_index]
+      $pad_net setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $pad_net
+      [$pad findITerm A] connect $source
+      [$pad findITerm X] connect $pad_net
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      set iterm [$pad findITerm A]
+    }
+  }
+  if {$pad_index} {
+    set means [branch_means $gates]
+    dict for {gate mean} $means {
+      lappend alignment_lines [format "%-28s mean %.3f ns at slow after alignment" $gate $mean]
+    }
+  }
+  set handle [open $reports/${tag}_alignment.rpt w]
+  puts $handle [join $alignment_lines \n]
+  close $handle
+  puts [join $alignment_lines \n]
+}
+
 # Nets that the repair creates carry no parasitics until they are routed, so
 # the setup margin allows for their wires
 if {$mode eq "func"} {

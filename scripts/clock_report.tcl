@@ -16,6 +16,7 @@ proc fail {message} {
 
 set database [setting CLOCK_DB ""]
 set spef     [setting CLOCK_SPEF ""]
+set estimate [setting CLOCK_ESTIMATE ""]
 set corner   [setting CLOCK_CORNER ""]
 set output   [setting CLOCK_OUT ""]
 
@@ -37,7 +38,11 @@ if {$output eq ""} {
 }
 
 # A DEF case has no extraction and is timed without wire parasitics
-if {$spef ne "" || [file extension $database] ne ".def"} {
+# A database before routing may be timed with wires estimated from placement
+if {$estimate ni {"" placement}} {
+  fail "unknown estimate '$estimate'"
+}
+if {$estimate eq "" && ($spef ne "" || [file extension $database] ne ".def")} {
   require_file $spef
 }
 if {$skew_limit ne "" && (![string is double -strict $skew_limit] || $skew_limit <= 0)} {
@@ -55,11 +60,16 @@ foreach lib [corner_libs $corner] {
 }
 if {$spef ne ""} {
   read_spef -corner $corner $spef
+} elseif {$estimate eq "placement"} {
+  source $platform/setRC.tcl
 }
 
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
+if {$estimate eq "placement"} {
+  estimate_parasitics -placement
+}
 
 set clocks [lmap clock [all_clocks] { get_name $clock }]
 if {![llength $clocks]} {
