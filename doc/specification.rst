@@ -552,8 +552,9 @@ the Metal5 where it crosses.
 8.3 Clocks
 ----------
 
-``clk`` and ``cfg_clk`` enter on the west edge. An sg13g2_buf_16 beside the
-``clk`` port drives the trunk, so that the port sees one buffer input. The
+``clk`` and ``cfg_clk`` enter on the west edge. An sg13g2_buf_16 beside each
+port drives its tree, so that the port sees one small input and a short
+wire. The
 three root gates (``u_input.u_clock_gate`` for the tracker and write buffer,
 ``u_pipe_gate`` for the gather and datapath, ``u_tables.u_clock_gate`` for
 the tables) are placed at the centre of the registers below each of them,
@@ -608,8 +609,10 @@ The SRAM clock pins are on the free clock. Each is tapped early in the tree
 and padded with the registers, to lead the registers that launch its inputs
 by 0.30 ns at the slow corner, and hold repair adds what the SRAM inputs
 need beyond that at both corners (review findings R6 and K4). The
-``cfg_clk`` tree is short. Its root gets pad buffers until the mean arrival
-of its registers meets that of ``clk``, because the shift mode times the two
+``cfg_clk`` tree is short. It is balanced from its port down in the same
+way, to its own latest register less the tolerance. Then pad buffers are
+placed beside its port, ahead of the port buffer, until the mean arrival of
+its registers meets that of ``clk``, because the shift mode times the two
 clocks in phase (section 5.4). In the functional mode the two clocks are
 asynchronous and each port budget counts from its own clock's mean arrival,
 so this latency costs no path.

@@ -240,22 +240,31 @@ puts "Far clock sinks: $far_sinks registers over $sink_reach um from their net's
 # whose slow edge the model's scalar clock arcs do not carry. A buffer at the
 # port drives every load of the port's net, so that the port sees one buffer
 # input and a short wire (0.02 pF estimated on run 011's placement).
+# The cfg_clk port gets the same buffer: without it, the pads that align its
+# registers with clk (below) stood at its tree's root 1.15 mm from the pin,
+# and the slow timing model of run 015 gave the pin 0.166 pF and an edge of
+# 0.274 ns from the constraints' sg13g2_buf_4.
 set port_buffer_cell sg13g2_buf_16
-set core [$block getCoreArea]
-set port_net [[$block findBTerm clk] getNet]
-set port_box [[$block findBTerm clk] getBBox]
-set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] clkport_buf]
-set buffer_net [odb::dbNet_create $block clknet_clkport]
-$buffer_net setSigType CLOCK
-foreach iterm [$port_net getITerms] {
-  $iterm disconnect
-  $iterm connect $buffer_net
+proc add_port_buffer {port name} {
+  global block dbu port_buffer_cell
+  set core [$block getCoreArea]
+  set port_net [[$block findBTerm $port] getNet]
+  set port_box [[$block findBTerm $port] getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] ${name}_buf]
+  set buffer_net [odb::dbNet_create $block clknet_$name]
+  $buffer_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $buffer_net
+  $buffer setLocation [expr {[$core xMin] + 2 * $dbu}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "Clock port buffer of $port: [llength [$buffer_net getITerms]] pins behind $port_buffer_cell"
 }
-[$buffer findITerm A] connect $port_net
-[$buffer findITerm X] connect $buffer_net
-$buffer setLocation [expr {[$core xMin] + 2 * $dbu}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-$buffer setPlacementStatus PLACED
-puts "Clock port buffer: [llength [$buffer_net getITerms]] pins behind $port_buffer_cell"
+add_port_buffer clk clkport
+add_port_buffer cfg_clk cfgclkport
 
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -528,56 +537,60 @@ set ::pad_index 0
 set pad_cell  sg13g2_buf_2
 set pad_delay 0.12
 set balance_lines {}
-set target $balance_target
-set frontier [list [[$block findBTerm clk] getNet]]
-for {set level 1} {[llength $frontier]} {incr level} {
-  set arrivals [clock_arrivals clk]
-  array unset latest_below
-  set next {}
-  set padded 0
-  foreach net $frontier {
-    set early_registers {}
-    set register_gap 0.0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set output [clock_cell_output $inst]
-      if {$output ne ""} {
-        if {[$output getNet] eq "NULL"} continue
-        lappend next [$output getNet]
-        set gap [expr {$target - [subtree_latest [$output getNet] $arrivals]}]
-        if {$gap > $tolerance && $gap < $target} {
-          set count [expr {int(($gap - $tolerance) / $pad_delay) + 1}]
-          insert_pads [list $iterm] $count $pad_cell
-          incr padded $count
-        }
-      } elseif {[[$inst getMaster] isBlock]} {
-        set gap [expr {$target - [sink_arrival $inst $arrivals]}]
-        if {$gap > $tolerance} {
-          set count [expr {int(($gap - $tolerance) / $pad_delay) + 1}]
-          insert_pads [list $iterm] $count sg13g2_buf_4
-          incr padded $count
-        }
-      } elseif {[dict exists $arrivals [$inst getName]]} {
-        set gap [expr {$target - [dict get $arrivals [$inst getName]]}]
-        if {$gap > $tolerance} {
-          lappend early_registers $iterm
-          set register_gap [expr {max($register_gap, $gap)}]
+proc balance_clock {clock target} {
+  global block tolerance pad_delay pad_cell
+  upvar #0 balance_lines balance_lines
+  set frontier [list [[$block findBTerm $clock] getNet]]
+  for {set level 1} {[llength $frontier]} {incr level} {
+    set arrivals [clock_arrivals $clock]
+    array unset ::latest_below
+    set next {}
+    set padded 0
+    foreach net $frontier {
+      set early_registers {}
+      set register_gap 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set output [clock_cell_output $inst]
+        if {$output ne ""} {
+          if {[$output getNet] eq "NULL"} continue
+          lappend next [$output getNet]
+          set gap [expr {$target - [subtree_latest [$output getNet] $arrivals]}]
+          if {$gap > $tolerance && $gap < $target} {
+            set count [expr {int(($gap - $tolerance) / $pad_delay) + 1}]
+            insert_pads [list $iterm] $count $pad_cell
+            incr padded $count
+          }
+        } elseif {[[$inst getMaster] isBlock]} {
+          set gap [expr {$target - [sink_arrival $inst $arrivals]}]
+          if {$gap > $tolerance} {
+            set count [expr {int(($gap - $tolerance) / $pad_delay) + 1}]
+            insert_pads [list $iterm] $count sg13g2_buf_4
+            incr padded $count
+          }
+        } elseif {[dict exists $arrivals [$inst getName]]} {
+          set gap [expr {$target - [dict get $arrivals [$inst getName]]}]
+          if {$gap > $tolerance} {
+            lappend early_registers $iterm
+            set register_gap [expr {max($register_gap, $gap)}]
+          }
         }
       }
+      for {set first 0} {$first < [llength $early_registers]} {incr first 8} {
+        set count [expr {int(($register_gap - $tolerance) / $pad_delay) + 1}]
+        insert_pads [lrange $early_registers $first [expr {$first + 7}]] $count sg13g2_buf_4
+        incr padded $count
+      }
     }
-    for {set first 0} {$first < [llength $early_registers]} {incr first 8} {
-      set count [expr {int(($register_gap - $tolerance) / $pad_delay) + 1}]
-      insert_pads [lrange $early_registers $first [expr {$first + 7}]] $count sg13g2_buf_4
-      incr padded $count
+    lappend balance_lines [format "%-7s level %2d  %4d nets  target %.3f ns  %4d pads" $clock $level [llength $frontier] $target $padded]
+    if {$padded} {
+      detailed_placement
     }
+    set frontier $next
   }
-  lappend balance_lines [format "level %2d  %4d nets  target %.3f ns  %4d pads" $level [llength $frontier] $target $padded]
-  if {$padded} {
-    detailed_placement
-  }
-  set frontier $next
 }
+balance_clock clk $balance_target
 estimate_parasitics -placement
 lassign [arrival_spread clk slow] earliest mean latest
 lappend balance_lines [format "clk arrival at slow after balancing: %.3f %.3f %.3f ns, %d pads" $earliest $mean $latest $::pad_index]
@@ -587,12 +600,24 @@ lappend balance_lines [format "clk arrival at slow after balancing: %.3f %.3f %.
 # ------------------------------------------------------------------------------
 
 # In shift mode the tester drives both clocks in phase, so the cfg_clk root
-# gets pad buffers until its registers' mean arrival meets that of clk. In
+# gets pad buffers until its registers' mean arrival meets that of clk. The
+# pads stand beside the pin, ahead of the port buffer, so the pin still sees
+# one small input and a short wire. In
 # functional mode the two clocks are asynchronous and the port budgets count
 # from each clock's own mean arrival, so the added latency costs no path.
 proc mean_arrival {arrivals} {
   return [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 }
+
+# The cfg_clk tree is balanced on its own first, to a target 0.10 ns before
+# its latest register, as the clk tree is. Left as the tree builder made it,
+# its 84 registers spread over 0.563 ns at slow in run 015, and its port
+# registers came within 0.11 ns of sign-off's port-skew limit of 0.6 ns.
+set cfg_arrivals [clock_arrivals cfg_clk]
+balance_clock cfg_clk [expr {[tcl::mathfunc::max {*}[dict values $cfg_arrivals]] - $tolerance}]
+estimate_parasitics -placement
+lassign [arrival_spread cfg_clk slow] earliest mean latest
+lappend balance_lines [format "cfg_clk arrival at slow after balancing: %.3f %.3f %.3f ns" $earliest $mean $latest]
 
 set clk_mean [mean_arrival [dict remove [clock_arrivals clk] {*}[dict keys $sram_launch]]]
 for {set round 0} {$round < 4} {incr round} {

@@ -51,7 +51,7 @@ REQUIRED_TERMS = {
     "output external delay", "time borrowed from endpoint", "max_delay", "min_delay",
 }
 BORROW = re.compile(r"(\S+ nominal pulse width|clock latency difference|library setup time"
-                    r"|max time borrow|actual time borrow)\s+(-?\d+\.\d+)$")
+                    r"|CRPR difference|max time borrow|actual time borrow)\s+(-?\d+\.\d+)$")
 
 
 @dataclass
