@@ -495,8 +495,9 @@ proc subtree_latest {net arrivals} {
 }
 
 # A chain of pad buffers ahead of the given pins of one net, the last of the
-# size that drives them
-proc insert_pads {iterms count last_cell} {
+# size that drives them. Given the driver's place, the pads stand evenly on
+# the line from the pins to it, as repeaters.
+proc insert_pads {iterms count last_cell {driver {}}} {
   global block pad_cell
   set x 0
   set y 0
@@ -508,7 +509,14 @@ proc insert_pads {iterms count last_cell} {
   set x [expr {$x / [llength $iterms]}]
   set y [expr {$y / [llength $iterms]}]
   set source [[lindex $iterms 0] getNet]
+  set load_x $x
+  set load_y $y
   for {set i 0} {$i < $count} {incr i} {
+    if {[llength $driver]} {
+      set share [expr {($i + 1.0) / ($count + 1)}]
+      set x [expr {int($load_x + $share * ([lindex $driver 0] - $load_x))}]
+      set y [expr {int($load_y + $share * ([lindex $driver 1] - $load_y))}]
+    }
     set cell [expr {$i == 0 ? $last_cell : $pad_cell}]
     set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkpad_[incr ::pad_index]]
     set pad_net [odb::dbNet_create $block clknet_clkpad_$::pad_index]
@@ -600,9 +608,7 @@ lappend balance_lines [format "clk arrival at slow after balancing: %.3f %.3f %.
 # ------------------------------------------------------------------------------
 
 # In shift mode the tester drives both clocks in phase, so the cfg_clk root
-# gets pad buffers until its registers' mean arrival meets that of clk. The
-# pads stand beside the pin, ahead of the port buffer, so the pin still sees
-# one small input and a short wire. In
+# gets pad buffers until its registers' mean arrival meets that of clk. In
 # functional mode the two clocks are asynchronous and the port budgets count
 # from each clock's own mean arrival, so the added latency costs no path.
 proc mean_arrival {arrivals} {
@@ -619,21 +625,25 @@ estimate_parasitics -placement
 lassign [arrival_spread cfg_clk slow] earliest mean latest
 lappend balance_lines [format "cfg_clk arrival at slow after balancing: %.3f %.3f %.3f ns" $earliest $mean $latest]
 
+# The pads go between the port buffer and the tree's root, as repeaters on
+# that wire. Stacked beside the pin and legalized among the input registers,
+# 17 pads zigzagged over 100 um and made the registers 0.58 ns later than
+# their count gave.
+set root_pins {}
+foreach iterm [[[[$block findInst cfgclkport_buf] findITerm X] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_pins $iterm
+  }
+}
 set clk_mean [mean_arrival [dict remove [clock_arrivals clk] {*}[dict keys $sram_launch]]]
 for {set round 0} {$round < 4} {incr round} {
   set lag [expr {$clk_mean - [mean_arrival [clock_arrivals cfg_clk]]}]
   lappend balance_lines [format "cfg_clk lags clk by %6.3f ns" $lag]
   if {$lag < 0.06} break
-  set port_net [[$block findBTerm cfg_clk] getNet]
-  set loads {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  insert_pads $loads [expr {max(1, int(round($lag / $pad_delay)))}] $pad_cell
+  set driver [[[[lindex $root_pins 0] getNet] getFirstOutput] getInst]
+  insert_pads $root_pins [expr {max(1, int(round($lag / $pad_delay)))}] $pad_cell [$driver getLocation]
+  detailed_placement
 }
-detailed_placement
 set handle [open $reports/clock_insertion.rpt w]
 puts $handle [join $balance_lines \n]
 close $handle
