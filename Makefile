@@ -229,7 +229,7 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/views/$(DESIGN).lef
 	$(MAKE) $(SIGNOFF_MEASURE) measure measure-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)
 	$(MAKE) $(SIGNOFF_MEASURE) measure-clock-power measure-clock-power-case
-	$(MAKE) read-views read-views-case read-views-derate-case
+	$(MAKE) read-views read-views-case read-views-derate-case table-linearity
 
 # ------------------------------------------------------------------------------
 # Target measurements
@@ -248,15 +248,15 @@ SCAN_DB      ?= $(BUILD)/4_place.odb
 
 .PHONY: measure measure-cases
 .PHONY: measure-latency measure-unknown measure-fanout measure-hold measure-utilization
-.PHONY: measure-idle-power measure-scan
+.PHONY: measure-idle-power measure-idle-power-closed measure-scan
 .PHONY: measure-latency-case measure-unknown-case measure-fanout-case measure-hold-case
 .PHONY: measure-utilization-case measure-idle-power-case measure-scan-case
 .PHONY: measure-clock measure-clock-slow measure-clock-fast measure-clock-case measure-clock-skew-case
 .PHONY: measure-clock-power measure-clock-power-case
-.PHONY: read-views read-views-case read-views-derate-case $(addprefix read-views-,lef $(TIMING_VIEWS))
+.PHONY: read-views read-views-case read-views-derate-case table-linearity $(addprefix read-views-,lef $(TIMING_VIEWS))
 
 measure: measure-latency measure-unknown measure-fanout measure-hold measure-utilization \
-  measure-idle-power measure-scan measure-clock
+  measure-idle-power measure-idle-power-closed measure-scan measure-clock
 
 measure-cases: measure-latency-case measure-unknown-case measure-fanout-case measure-hold-case \
   measure-utilization-case measure-idle-power-case measure-scan-case measure-clock-case \
@@ -283,6 +283,13 @@ measure-utilization: $(UTIL_DB)
 
 measure-idle-power: $(POWER_DB)
 	python3 scripts/idle_power.py --db $(POWER_DB)
+
+# The workload's idle stretch keeps two columns held for their flush, so the
+# input gate stays open there. In the long_idle case the first column has
+# flushed before the second arrives, and every root gate is closed then.
+measure-idle-power-closed: $(POWER_DB)
+	python3 scripts/idle_power.py --db $(POWER_DB) --case tests/cases/long_idle --idle-before-column \
+	  --out build/scripts/power_closed
 
 measure-scan: $(SCAN_DB)
 	python3 scripts/scan_shift.py --db $(SCAN_DB) --chains $(BUILD)/reports/scan_chains.rpt
@@ -412,6 +419,11 @@ $(addprefix read-views-,lef $(TIMING_VIEWS)): read-views-%: $(BUILD)/views/$(DES
 	@mkdir -p $(READ_VIEWS_OUT)
 	VIEWS_DIR=$(BUILD)/views VIEW=$* SIGNOFF_DIR=$(SIGNOFF_OUT) \
 	  $(MEASURE) -log $(READ_VIEWS_OUT)/$*.log scripts/read_views.tcl
+
+# How far each output table departs from the line that an STA tool
+# interpolates between its points
+table-linearity: $(BUILD)/views/$(DESIGN).lef
+	python3 scripts/table_linearity.py $(foreach view,$(TIMING_VIEWS),$(BUILD)/views/$(DESIGN)_$(view).lib)
 
 # The model as write_timing_model leaves it, without the derates, must be
 # refused as optimistic

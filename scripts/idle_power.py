@@ -22,6 +22,8 @@ parser.add_argument("--case", default="tests/cases/workload")
 parser.add_argument("--out", default="build/scripts/power")
 parser.add_argument("--idle-margin", type=int, default=64, help="cycles skipped after the last beat")
 parser.add_argument("--idle-length", type=int, default=2000)
+parser.add_argument("--idle-before-column", action="store_true",
+                    help="end the idle window at the first beat after the longest stretch without input")
 parser.add_argument("--root-gates-open", action="store_true",
                     help="tie the root clock gates' enables high in the simulated and measured netlist")
 parser.add_argument("--timeout", type=int, default=3600)
@@ -68,6 +70,15 @@ gap_start, gap_end = max(((after + 1, before) for after, before in zip(events, e
                          key=lambda gap: gap[1] - gap[0])
 idle_start = gap_start + args.idle_margin
 idle = (idle_start, min(gap_end, idle_start + args.idle_length))
+
+# Before a column that follows a long stretch without input, the held columns
+# have flushed and every root gate is closed
+if args.idle_before_column:
+    starts = sorted(edge for edge, _ in beats)
+    after, before = max(zip(starts, starts[1:]), key=lambda gap: gap[1] - gap[0])
+    idle = (max(after + 1 + args.idle_margin, before - args.idle_length), before)
+    if any(idle[0] <= edge < idle[1] for edge, _ in outputs):
+        fail(NAME, f"an output beat lies in the idle window {idle[0]}-{idle[1]} of {args.case}")
 if idle[1] - idle[0] < 100:
     fail(NAME, f"no idle stretch in {args.case}")
 
