@@ -405,6 +405,22 @@ measure-clock-power-case: $(POWER_DB)
 	grep -q "^FAIL clock network: [0-9.]* mW (limit $(CLOCK_POWER_LIMIT) mW)" $(CLOCK_POWER)/case.log
 
 # ------------------------------------------------------------------------------
+# Proofs of surviving mutants, outside CI (about 25 minutes)
+# ------------------------------------------------------------------------------
+
+.PHONY: prove-survivors prove-survivors-case
+
+prove-survivors:
+	formal/run_survivors.sh
+
+# A mutant on an observable bit must fail, and so must the port's address
+# hold when the configuration reset may be shorter than 12 core cycles
+prove-survivors-case:
+	! formal/run_survivors.sh mutant_18.sby:bad
+	! formal/run_survivors.sh mutant_108.sby:bad
+	! formal/run_survivors.sh mutant_108.sby:address_hold
+
+# ------------------------------------------------------------------------------
 # Hand-off views read back
 # ------------------------------------------------------------------------------
 

@@ -431,7 +431,11 @@ and release synchronized. A configuration reset alone clears the handshake,
 returns the configuration registers and the pulse-width table to their reset
 values, and leaves the core processing. ``reg_ack`` is low during it. An
 access in progress is abandoned; a table write that the core had started may
-still complete.
+still complete. ``cfg_rst_n`` must stay low for at least four cycles of
+``cfg_clk`` and at least 12 cycles of ``clk``, with both clocks running. A
+table access that the reset abandons can take that long to end on the core
+side. After a shorter reset its end could complete the next access early,
+with the abandoned access's data.
 
 5.4 Modes
 ---------
