@@ -61,6 +61,19 @@ slow corner for setup and the fast corner for hold, in the functional mode.
    013   a893cc9  detail route  +0.161    0.000         +0.014      —         0      846,305      ``013_release_1_1.rst``
    013   a893cc9  ECO, final    +0.160    0.000         +0.051      —         0      846,762      ``013_release_1_1.rst``
    013   a893cc9  sign-off      +0.160    0.000         +0.051      —         0      847,007      ``013_release_1_1.rst``
+   014   fd02978  measurement   —         —             —           —         —      —            ``014_clock_network.rst``
+   015   475be87  placement     +0.052    0.000         −0.123      —         —      711,461      ``015_clock_power.rst``
+   015   475be87  clock tree    +0.207    0.000         +0.070      —         —      751,419      ``015_clock_power.rst``
+   015   475be87  global route  +0.076    0.000         +0.051      0         —      806,005      ``015_clock_power.rst``
+   015   475be87  detail route  +0.115    0.000         +0.010      —         0      806,005      ``015_clock_power.rst``
+   015   475be87  ECO, final    +0.114    0.000         +0.053      —         0      806,252      ``015_clock_power.rst``
+   015   475be87  sign-off      +0.114    0.000         +0.053      —         0      806,459      ``015_clock_power.rst``
+   016   ed7f164  placement     +0.052    0.000         −0.123      —         —      711,461      ``016_release_1_2.rst``
+   016   ed7f164  clock tree    +0.207    0.000         +0.070      —         —      751,408      ``016_release_1_2.rst``
+   016   ed7f164  global route  +0.073    0.000         +0.050      0         —      805,907      ``016_release_1_2.rst``
+   016   ed7f164  detail route  +0.088    0.000         +0.002      —         0      805,907      ``016_release_1_2.rst``
+   016   ed7f164  ECO, final    +0.086    0.000         +0.051      —         0      806,807      ``016_release_1_2.rst``
+   016   ed7f164  sign-off      +0.086    0.000         +0.051      —         0      806,993      ``016_release_1_2.rst``
    ====  =======  ============  ========  ============  ==========  ========  =====  ===========  =================================
 
 Area is the standard-cell area without the macros. Run 002's first row is
@@ -69,13 +82,19 @@ clocks; from run 003 on, clocks are propagated. Run 003's detailed route is
 the flow's own extraction, before sign-off. From run 006 on, every stage
 estimates or extracts wires with sign-off's capacitance scale (1.12 at slow,
 0.88 at fast); run 006's detailed route is its extraction before the ECO
-rounds. Run 007's global-route row is its build folder ``flow7c`` (every
-fix of the run, from ``flow7``'s clock tree). Run 008's commit is the flow
-of its final layout; its stages up to the functional ECO round ran at
+rounds. Run 007's global-route row is its build folder ``flow7c`` (every fix
+of the run, from ``flow7``'s clock tree). Run 008's commit is the flow of
+its final layout; its stages up to the functional ECO round ran at
 ``a288865``, whose scripts for those stages are the same. Run 012 is run
-011's flow with the clock-port buffer that its record gives, which is not
-in the flow of release 1.0. Its sign-off run failed only on the views and
+011's flow with the clock-port buffer that its record gives, which is not in
+the flow of release 1.0. Its sign-off run failed only on the views and
 record of release 1.0, which differ from its own; every check of its layout
-passed. Run 013 is release 1.1: run 012's flow scripts, taken into the
-flow at ``d97b0fa``, in one ``make signoff`` from a fresh clone with an
-empty build folder. It repeated run 012's figures at every stage.
+passed. Run 013 is release 1.1: run 012's flow scripts, taken into the flow
+at ``d97b0fa``, in one ``make signoff`` from a fresh clone with an empty
+build folder. It repeated run 012's figures at every stage. Run 014 measured
+run 013's clock network by branch and level, with no new layout. Run 015 built the
+clock-network change in one ``make signoff`` from a fresh clone with an
+empty build folder, and its repeat on a new machine gave the same views and
+sign-off figures. Run 016 is release 1.2: run 015's flow with a port buffer,
+balancing and repeater pads for ``cfg_clk``. From run 015 on, the
+detailed-route row is the extraction that the functional ECO round reads.
