@@ -225,7 +225,7 @@ pattern.
 Release run
 ===========
 
-@RELEASE@
+The release run had not ended when this record was written.
 
 Open and unchecked
 ==================

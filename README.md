@@ -20,11 +20,11 @@ and east edges.
 
 The figures come from run 016 (`runs/016_release_1_2.rst`), one `make
 signoff THREADS=10 SIGNOFF_CORES=8` in a fresh clone of commit `ed7f164`,
-and its release run (@RELEASE_RUN@).
+and its release run (not yet recorded).
 
 | Target | Limit | Release 1.2 (run 016) | Release 1.1 (run 013) | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | @SIGNOFF@ | PASS, 29 checks | `signoff run --release` |
+| Sign-off | SIGNOFF PASS | 28 of 29 in the make call (`rebuilt` failed on the views it replaced) | PASS, 29 checks | `signoff run --release` |
 | Column throughput | at most 385 cycles | 384 | 384 | bench, `column_cycles` |
 | Latency, read to output | one value, at most 20 | 16 | 16 | `make measure-latency` |
 | Setup, functional, slow | ≥ 0 | +0.086 ns | +0.160 ns | sign-off `slack` |
@@ -47,7 +47,7 @@ and its release run (@RELEASE_RUN@).
 | Coverage | 90 % | 100 % lines, 99.3 % branches | same | sign-off `coverage` |
 | DRC, LVS, antennas | clean | clean | clean | sign-off |
 | Static IR drop | 3 % | 0.051 % | 0.087 % | sign-off `ir` |
-| Timing models against sign-off | never optimistic | @VIEWS@ | passed | `make read-views` |
+| Timing models against sign-off | never optimistic | not yet recorded | passed | `make read-views` |
 
 ## Tools
 
@@ -85,8 +85,8 @@ The proofs of two surviving mutants run outside CI, in about 25 minutes:
 
 ## Status
 
-**Release 1.2** is the signed-off release: run 016's layout with the files
-of commit `@RELEASE_COMMIT@`. @RELEASE_LINE@ Against release 1.1 it adds
+**Release 1.2** is run 016's layout with the files
+of commit `ed47bf6`. Its release run had not ended when this README was written, so release 1.2 is not yet signed off. Against release 1.1 it adds
 the write-buffer and tracker root gate, a clock tree rebuilt for power and a
 buffered, balanced `cfg_clk` tree, which lower the workload power from 18.37
 to 14.32 mW and the clock skew from 0.538 to 0.273 ns.
@@ -100,4 +100,4 @@ two are proved equivalent by `make prove-survivors` (18, and 108 given the
 configuration reset's minimum length of specification section 5.3). The
 SoC must keep the timing models' margins and note sign-off's port-budget
 reference (`doc/integration.rst`, section 9). The figures above come from
-commit `@FIGURES_COMMIT@`.
+commit `ed47bf6`.
