@@ -19,8 +19,8 @@ the counters. The core clock ``clk`` runs at 137.5 MHz (7.27 ns at the slow
 corner, 1.08 V, 125 C). The block is handed over as GDS, an abstract LEF,
 Liberty timing models of both modes at the slow and fast corners, the
 scan-inserted netlist, its parasitics and its constraints, all built by
-``make views`` from the final layout of run 013, which passed block sign-off
-and is release 1.1 (section 9).
+``make views`` from the final layout of run 016, which is release 1.2
+(section 9).
 
 1.1 Outline
 -----------
@@ -47,14 +47,15 @@ the east edge. The floorplan confines the west pins to the stretch between
 the south SRAM strip and the kernel SRAM, 132.56 to 451.92 µm from the south
 edge of the die, and the east pins to the stretch between the gain SRAM and
 the north SRAM strip, 430.42 to 929.62 µm. Within these spans the pins sit in
-the order of the table at a pitch of 0.84 µm. In the abstract of run 013
-(the same file as release 1.0's) each pin is a 0.72 × 0.20 µm rectangle at
-the die edge, and the pin centres lie at the places given below. The abstract holds the exact place of every pin.
+the order of the table at a pitch of 0.84 µm. In the abstract of run 016
+(the same file as that of releases 1.0 and 1.1) each pin is a
+0.72 × 0.20 µm rectangle at the die edge, and the pin centres lie at the
+places given below. The abstract holds the exact place of every pin.
 
 .. table:: Signal pins by interface
 
    =====================  ==================================================  =====  ====  ================================
-   Interface              Ports                                               Pins   Edge  Run 013 place (µm from south)
+   Interface              Ports                                               Pins   Edge  Run 016 place (µm from south)
    =====================  ==================================================  =====  ====  ================================
    input stream           ``in_valid``, ``in_data[63:0]``                     65     west  313.32 to 367.08
    clocks and resets      ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``      4      west  367.92 to 370.44
@@ -93,7 +94,7 @@ used as follows.
    ====================  ==============================================  ============================
 
 The SoC connects to the stripes from TopMetal2 and routes nothing else over
-the block. In the abstract of run 013 each layer from Metal1 to TopMetal1
+the block. In the abstract of run 016 each layer from Metal1 to TopMetal1
 carries one obstruction that covers the whole die, from (0, 0) to
 (2,113.92, 1,062.18) µm, so no strip along an edge is left open. The
 signal pins lie at the die edge inside the Metal3 obstruction and are
@@ -102,19 +103,19 @@ reached from outside the outline.
 2. Static IR drop
 =================
 
-Sign-off computed the static IR drop of run 013 at the typical corner
+Sign-off computed the static IR drop of run 016 at the typical corner
 (1.20 V), with each instance's power from the workload run (section 8) and
 every TopMetal1 stripe of the net held at the ideal supply along its whole
 length. The drop of the block adds to the drop of the SoC grid, so the SoC
 may use only what the block leaves of the 3% limit of each rail.
 
-.. table:: Static IR drop, run 013
+.. table:: Static IR drop, run 016
 
    =====  =========================  ======================  ======================
    Rail   Worst drop in the block    Share of the 3% limit   Left to the SoC
    =====  =========================  ======================  ======================
-   VDD    0.087% (1.05 mV)           2.9%                    2.913% (34.95 mV)
-   VSS    0.085% (1.02 mV)           2.8%                    2.915% (34.98 mV)
+   VDD    0.051% (0.61 mV)           1.7%                    2.949% (35.39 mV)
+   VSS    0.041% (0.49 mV)           1.4%                    2.959% (35.51 mV)
    =====  =========================  ======================  ======================
 
 Because the stripes were taken as ideal over their whole length, the SoC
@@ -138,48 +139,79 @@ the constraints time them as one synchronous pair.
    ``cfg_clk``    20.00 ns         40 ns         0.60 / 0.05 ns   register port
    =============  ===============  ============  ===============  ==================
 
+Each clock pin drives an sg13g2_buf_16 placed beside it (``clkport_buf`` and
+``cfgclkport_buf``), so the SoC's driver sees one buffer input and a short
+wire. The buffer of ``clk`` drives a trunk of sg13g2_buf_8 to three root clock
+gates, each placed at the centre of the registers below it:
+``u_input.u_clock_gate`` (the ``u_input`` gate) for the write buffer and the
+input tracker, ``u_pipe_gate`` for the gather and the datapath, and
+``u_tables.u_clock_gate`` (the table gate) for the tables. Below the gates
+every leaf is the smallest buffer that meets the clock-pin slew limit, and
+most of the 2,856 cells of the clock network are sg13g2_buf_2. The tree
+builder's own insertion padding is turned off. The flow balances the arrivals
+from the port down instead, at the slow corner. Every subtree that ends early
+gets a chain of sg13g2_buf_2 pads ahead of it until it ends within 0.10 ns of
+a target 0.10 ns before the latest register arrival (1,143 pads in run 016).
+After routing, the functional ECO round measures the mean arrival of each root
+gate's branch on the extracted layout and pads ahead of every gate whose mean
+is earlier than the latest by more than half a pad. In run 016 it added one
+pad ahead of ``u_pipe_gate`` and one ahead of the table gate, which brought
+the register skew of ``clk`` at slow from about 0.38 ns to 0.273 ns, against
+the limit of 0.40 ns.
+
+The SRAM clock pins are tapped early in the tree (the frame banks on the
+trunk, the table SRAMs below the table gate) and padded to lead the
+registers that launch their inputs by 0.30 ns at slow (specification,
+section 8.3). The ``cfg_clk`` tree is balanced from its port down in the
+same way, to a target 0.10 ns before its latest register (7 pads in run 016).
+A chain of 14 sg13g2_buf_2 pads ahead of its root then brings the mean
+arrival of its registers close to that of ``clk``, because the shift mode
+times the two clocks in phase. These pads stand as repeaters, evenly spaced
+on the line of about 1 mm from the port buffer to the root of the tree.
+
 ``make measure-clock`` measured the clock arrival at every register of the
-final layout of run 013 with its extracted parasitics, in the functional
+final layout of run 016 with its extracted parasitics, in the functional
 mode. The tables give the earliest, mean and latest arrival after the edge
 at the block's clock pin, and the skew between the earliest and the latest,
 for each branch below a root clock gate. The registers behind no root gate
-are listed as free. The SRAM clock pins are tapped ahead of the registers
-that launch their inputs (specification, section 8.3), so they are listed
-apart and left out of the register skew.
+are listed as free. The SRAM clock pins lead their registers on purpose, so
+they are listed apart and left out of the register skew.
 
-.. table:: Clock arrival at the slow corner, run 013 (ns)
-
-   ==================================  ===============  ==============  ==============  ==============  ==============
-   Branch                              Sinks            Earliest        Mean            Latest          Skew
-   ==================================  ===============  ==============  ==============  ==============  ==============
-   ``clk``, all registers              5,925            2.323           2.558           2.861           0.538
-   ``clk``, below ``u_pipe_gate``      3,009            2.323           2.476           2.654           0.331
-   ``clk``, below the table gate       1,060            2.381           2.546           2.664           0.283
-   ``clk``, free registers             1,856            2.499           2.699           2.861           0.362
-   ``clk``, SRAM clock pins            8                2.002           2.206           2.404           0.402
-   ``cfg_clk``, all registers          84               2.513           2.555           2.993           0.481
-   ==================================  ===============  ==============  ==============  ==============  ==============
-
-.. table:: Clock arrival at the fast corner, run 013 (ns)
+.. table:: Clock arrival at the slow corner, run 016 (ns)
 
    ==================================  ===============  ==============  ==============  ==============  ==============
    Branch                              Sinks            Earliest        Mean            Latest          Skew
    ==================================  ===============  ==============  ==============  ==============  ==============
-   ``clk``, all registers              5,925            1.038           1.141           1.300           0.262
-   ``clk``, below ``u_pipe_gate``      3,009            1.038           1.106           1.222           0.184
-   ``clk``, below the table gate       1,060            1.070           1.136           1.187           0.118
-   ``clk``, free registers             1,856            1.098           1.201           1.300           0.202
-   ``clk``, SRAM clock pins            8                0.905           0.999           1.080           0.175
-   ``cfg_clk``, all registers          84               1.102           1.121           1.293           0.191
+   ``clk``, all registers              5,923            3.054           3.169           3.327           0.273
+   ``clk``, below ``u_input`` gate     1,299            3.061           3.148           3.316           0.255
+   ``clk``, below ``u_pipe_gate``      3,008            3.054           3.159           3.265           0.211
+   ``clk``, below the table gate       1,060            3.122           3.217           3.327           0.205
+   ``clk``, free registers             556              3.080           3.179           3.318           0.238
+   ``clk``, SRAM clock pins            8                2.597           2.830           3.009           0.411
+   ``cfg_clk``, all registers          84               3.171           3.470           3.524           0.354
    ==================================  ===============  ==============  ==============  ==============  ==============
 
-The table gate is ``u_tables.u_clock_gate``. Sign-off holds every port
-register to within 0.5 ns (``clk``) and 0.6 ns (``cfg_clk``) of its clock's
-mean arrival. At the slow corner run 013 gave 0.143 ns over 148 port
-registers of ``clk`` and 0.438 ns over 79 of ``cfg_clk``, and at the fast
-corner 0.064 ns and 0.172 ns. The worst clock-pin slew at the typical
-corner was 119.53 ps at ``u_frame_store.capture_word[49]``, within the
-limit of 150 ps, and none of the 6,009 clock pins exceeded it.
+.. table:: Clock arrival at the fast corner, run 016 (ns)
+
+   ==================================  ===============  ==============  ==============  ==============  ==============
+   Branch                              Sinks            Earliest        Mean            Latest          Skew
+   ==================================  ===============  ==============  ==============  ==============  ==============
+   ``clk``, all registers              5,923            1.255           1.316           1.376           0.121
+   ``clk``, below ``u_input`` gate     1,299            1.255           1.295           1.361           0.106
+   ``clk``, below ``u_pipe_gate``      3,008            1.271           1.315           1.358           0.087
+   ``clk``, below the table gate       1,060            1.282           1.335           1.376           0.094
+   ``clk``, free registers             556              1.290           1.333           1.371           0.081
+   ``clk``, SRAM clock pins            8                1.098           1.183           1.234           0.135
+   ``cfg_clk``, all registers          84               1.254           1.337           1.355           0.102
+   ==================================  ===============  ==============  ==============  ==============  ==============
+
+Sign-off holds every port register to within 0.5 ns (``clk``) and 0.6 ns
+(``cfg_clk``) of its clock's mean arrival. At the slow corner run 016 gave
+0.094 ns over 148 port registers of ``clk`` and 0.140 ns over 79 of
+``cfg_clk``, and at the fast corner 0.042 ns and 0.056 ns. The worst
+clock-pin slew at the typical corner was 107.72 ps at
+``u_input.u_tracker.pass_frame``, within the limit of 150 ps, and none of
+the 6,007 clock pins exceeded it.
 
 The SoC tree must allow for the following:
 
@@ -192,40 +224,35 @@ The SoC tree must allow for the following:
   pin's capacitance.
 * Port budgets count from the mean arrival (section 4). The SoC registers
   that exchange data with the block should see the clock edge when the
-  block's registers see it on average, which for ``clk`` is 2.558 ns after
-  the pin at slow and 1.141 ns at fast. The mean moves by 1.417 ns between
+  block's registers see it on average, which for ``clk`` is 3.169 ns after
+  the pin at slow and 1.316 ns at fast. The mean moves by 1.853 ns between
   the corners, and whatever part of that move the SoC tree does not follow
   is taken from the port budgets.
 * In the shift mode both pins must receive the tester's clock in phase. At
-  slow the block's two means are 2.558 ns and 2.555 ns, and at fast they
-  differ by 0.020 ns. The phase difference between the two pins that the
-  lockup latch tolerates has not been measured.
+  slow the block's two means are 3.169 ns (``clk``) and 3.470 ns
+  (``cfg_clk``), and at fast 1.316 ns and 1.337 ns. The phase difference
+  between the two pins that the lockup latch tolerates has not been
+  measured.
 
-A buffer (sg13g2_buf_16, ``clkport_buf``) stands beside the ``clk`` pin and
-drives the tree's root, so the SoC's driver sees one buffer input and a
-short wire. The ``cfg_clk`` pin drives the first of the delay buffers ahead
-of its tree's root (an sg13g2_buf_8 placed 45 µm from the pin), a load of the
-same order as that of ``clk``, so it needs no buffer of its own. The clock pins are listed below as the models of run 013
-give them.
+The clock pins are listed below as the models of run 016 give them.
 
-.. table:: Clock pins, run 013
+.. table:: Clock pins, run 016
 
    ===========  ======  ===========  =====================  =================
    Pin          Corner  Capacitance  Edge at the pin        Clock-tree path
                                      (rise / fall)          (earliest / latest)
    ===========  ======  ===========  =====================  =================
-   ``clk``      slow    0.0223 pF    0.0589 / 0.0483 ns     1.874 / 3.129 ns
-   ``clk``      fast    0.0234 pF    0.0254 / 0.0206 ns     0.848 / 1.424 ns
-   ``cfg_clk``  slow    0.0154 pF    0.0496 / 0.0409 ns     2.368 / 3.367 ns
-   ``cfg_clk``  fast    0.0150 pF    0.0206 / 0.0166 ns     1.040 / 1.443 ns
+   ``clk``      slow    0.0202 pF    0.0560 / 0.0458 ns     2.444 / 3.468 ns
+   ``clk``      fast    0.0218 pF    0.0244 / 0.0197 ns     1.033 / 1.443 ns
+   ``cfg_clk``  slow    0.0195 pF    0.0552 / 0.0451 ns     2.993 / 3.675 ns
+   ``cfg_clk``  fast    0.0212 pF    0.0241 / 0.0194 ns     1.183 / 1.412 ns
    ===========  ======  ===========  =====================  =================
 
 The edge is that of an sg13g2_buf_4 into the pin, as sign-off drives it. A
 slower edge from the SoC's driver makes every insertion longer than the
 models show. The clock-tree paths carry the 5% derates, early for the
-earliest and late for the latest. In release 1.0 (run 011) the ``clk`` pin
-loaded the SoC tree with 0.1492 pF at slow, the wire from the pin to the
-root buffer at the middle of the die.
+earliest and late for the latest. The ``clk`` pin loaded the SoC tree with
+0.1492 pF at slow in release 1.0, before its port buffer was added.
 
 4. Port timing
 ==============
@@ -267,31 +294,31 @@ period, and their hold is not checked. ``scan_en`` and ``test_mode`` are held
 at 0 in the functional mode and at 1 in the shift mode, so no path from them
 is timed.
 
-Sign-off timed the layout of run 013 with extracted parasitics in both modes.
+Sign-off timed the layout of run 016 with extracted parasitics in both modes.
 The worst slack of each interface is given below, setup and hold at the slow
 and the fast corner, taken from sign-off's endpoint table (the worst path of
 every endpoint with its startpoint) over the paths that the ports start or
 end. The bounded ports show their slack against the bound.
 
-.. table:: Worst port slack, run 013 (ns)
+.. table:: Worst port slack, run 016 (ns)
 
    =====================  =====  ===========  ===========  ===========  ===========
    Ports                  Mode   Setup, slow  Hold, slow   Setup, fast  Hold, fast
    =====================  =====  ===========  ===========  ===========  ===========
-   input stream           func   2.007        0.186        3.249        0.055
-   output stream          func   2.138        0.331        2.933        0.120
-   register port inputs   func   8.561        0.550        9.672        0.172
-   register port outputs  func   8.386        0.418        9.601        0.140
-   ``scan_in``            func   2.407        not checked  5.235        not checked
-   ``scan_out``           func   4.879        not checked  6.335        not checked
-   resets                 func   3.325        not checked  5.564        not checked
-   input stream           shift  27.637       0.186        28.879       0.055
-   output stream          shift  28.468       0.331        29.262       0.120
-   register port inputs   shift  27.561       0.550        28.672       0.172
-   register port outputs  shift  27.386       0.418        28.601       0.140
-   ``scan_in``            shift  27.272       0.508        28.788       0.133
-   ``scan_out``           shift  27.083       0.905        28.477       0.348
-   resets                 shift  24.595       0.299        27.677       0.085
+   input stream           func   1.989        0.449        3.278        0.115
+   output stream          func   2.062        0.438        2.901        0.155
+   register port inputs   func   8.340        0.459        9.588        0.180
+   register port outputs  func   9.347        0.431        10.012       0.142
+   ``scan_in``            func   1.626        not checked  4.993        not checked
+   ``scan_out``           func   4.546        not checked  6.215        not checked
+   resets                 func   2.075        not checked  5.255        not checked
+   input stream           shift  27.619       0.449        28.908       0.115
+   output stream          shift  28.392       0.438        29.231       0.155
+   register port inputs   shift  27.340       0.459        28.588       0.180
+   register port outputs  shift  28.347       0.431        29.012       0.142
+   ``scan_in``            shift  26.836       0.286        28.739       0.193
+   ``scan_out``           shift  27.017       0.333        28.368       0.165
+   resets                 shift  23.516       0.620        27.388       0.207
    =====================  =====  ===========  ===========  ===========  ===========
 
 For the resets in the shift mode, setup includes recovery and hold includes
@@ -332,9 +359,9 @@ must not derate the block's instance again. Their arcs are built as follows.
   early one. The transition tables are not derated, as in sign-off.
 * An output table's index is the whole capacitance on the output's net,
   which includes the model pin's own (the port wire inside the block, 1 to
-  36 fF). Its points lie at 0, 10 and 20 fF of outside load, so the
-  constraints' loads are read off a point, and at the kit's index points
-  from 0.0936 pF up.
+  60 fF at slow in run 016). Its points lie at 0, 10 and 20 fF of outside
+  load, so the constraints' loads are read off a point, and at the kit's
+  index points from 0.0936 pF up.
 * The clock arcs assume the edge rate given in section 3 at the clock pins,
   and no driver ahead of them.
 * The data inputs' arcs include the sg13g2_buf_4 that the constraints take
@@ -342,10 +369,8 @@ must not derate the block's instance again. Their arcs are built as follows.
 * Every figure is moved 0.1 ps away from optimism and rounded the same way
   (checks and late delays up, early delays down).
 
-Between table points an STA tool interpolates linearly. On the models of
-run 013 (measured on the same files, written from run 012's build folder) the middle of every three points lies within 0.9 ps of the line
-through its neighbours up to 0.0936 pF of outside load, and within 45 ps up
-to 1.2 pF, so a load far from the points should be given that much margin.
+Between table points an STA tool interpolates linearly, so a load far from
+a table point needs the margin given in section 9.
 
 4.3 Models against sign-off
 ---------------------------
@@ -353,7 +378,8 @@ to 1.2 pF, so a load far from the points should be given that much margin.
 ``make read-views`` reads each model into a top that holds the block alone.
 The top gives the clock pins the edge of section 3 and, as source latency,
 the part of sign-off's clock arrival that lies ahead of the pin (the
-sg13g2_buf_4's delay, 0.026 and 0.029 ns early and late for ``clk`` at slow).
+sg13g2_buf_4's delay, 0.023 and 0.026 ns early and late for ``clk`` at slow
+in run 016).
 It sets the constraints' loads and budgets and counts each budget from the
 arrival that sign-off counts it from. Each port's worst slack in the top is
 then compared with the worst slack of the paths that the port starts or
@@ -382,64 +408,67 @@ that a model may show follows from how it is built:
 The driver's share is measured at the reference register only. The edge
 that an ideal pin gives reaches the first buffer a little differently from
 the driven pin's, which moved the arrival at other registers by up to
-0.05 ps on this layout (shift mode, measured on run 012's build folder,
-whose layout run 013 repeated). The loads of the constraints
-lie on table points, so no interpolation enters. The comparison of run 013
-is summarized below, as the model's slack less sign-off's over every port
-of every budgeted group.
+0.05 ps on the layout of run 012 (shift mode). It has not been measured on
+the layout of run 016. The loads of the constraints lie on table points, so
+no interpolation enters. The comparison of run 016 is summarized below, as
+the model's slack less sign-off's over every port of every budgeted group.
 
-.. table:: Models against sign-off, run 013 (ns)
+.. table:: Models against sign-off, run 016 (ns)
 
    =====  ======  =====  ===================  ===================
    Mode   Corner  Ports  Most optimistic      Most pessimistic
    =====  ======  =====  ===================  ===================
-   func   slow    348    −0.000096            0.000121
-   func   fast    348    −0.000097            0.000119
-   shift  slow    384    −0.000055            0.000121
-   shift  fast    384    −0.000070            0.000119
+   func   slow    347    −0.000093            0.000110
+   func   fast    347    −0.000098            0.000112
+   shift  slow    383    −0.000071            0.000114
+   shift  fast    383    −0.000057            0.000114
    =====  ======  =====  ===================  ===================
 
 "Most optimistic" is the largest of the model's slack less sign-off's over
 the ports, and "most pessimistic" the largest of sign-off's slack less the
 model's, so a negative first figure means that no port of the model was
 more optimistic than sign-off at all. The figures come from ``make
-read-views`` in the make call of run 013, against that call's sign-off run.
-The ports count once for setup and once for hold. In the functional mode
+read-views`` on the views of run 016, against the sign-off run of run 016.
+The ports count once for setup and once for hold. In run 016 sign-off's
+endpoint table holds no hold figure for ``reg_req`` in either mode at either
+corner, because the worst hold path into each register that ``reg_req``
+reaches starts at another register of the port. Its hold is therefore not
+compared. The model gives ``reg_req`` a hold slack of 0.891 ns at slow and
+0.311 ns at fast in the functional mode, and sign-off's table bounds the
+true figure only from below (0.631 ns at slow), so whether the model is
+optimistic for that one arc is not known. The read-back counts the missing figure as a failure, so
+``make read-views`` failed on all four models although every figure that
+it compared lay within the bounds above. In the functional mode
 the resets and the scan ports are bounded wires, which no timing model can
 hold, so they are not compared. Setup, hold and the ports of ``cfg_clk``
 agree alike, because the terms that release 1.0's models missed (the
 derates, the edge at the clock pin, the output load and the budget
 reference) enter hold and the register port just as they enter setup at
 the stream ports. The model of ``write_timing_model`` without the derates is
-refused by the read-back, 0.18 to 0.22 ns more optimistic than sign-off at
+refused by the read-back, 0.22 to 0.23 ns more optimistic than sign-off at
 slow (``make read-views-derate-case``).
 
-Sign-off counts each budget from the reference register's late arrival for
-a max delay and its early arrival for a min delay, while section 4.1 counts
-it from the mean. At the reference register these lie 0.128 ns (``clk``) and
-0.126 ns (``cfg_clk``) from the mean at slow, and 0.057 ns and 0.056 ns at
-fast. Sign-off's input figures are therefore that much pessimistic against
-the budgets of section 4.1, and its output figures that much optimistic.
-``make read-views`` also gives each group's worst model slack with the
-budgets counted from the mean. On run 013 the least of these are listed
-below, all positive.
+Sign-off counts each budget from an arrival of the reference register and
+not from the mean (section 9). ``make read-views`` therefore also gives each
+group's worst model slack with the budgets counted from the mean. On run 016
+the least of these are listed below, all positive.
 
-.. table:: Model slack with the budgets counted from the mean, run 013 (ns)
+.. table:: Model slack with the budgets counted from the mean, run 016 (ns)
 
    =====================  =====  ===========  ===========  ===========  ===========
    Ports                  Mode   Setup, slow  Hold, slow   Setup, fast  Hold, fast
    =====================  =====  ===========  ===========  ===========  ===========
-   input stream           func   2.135        0.314        3.306        0.112
-   output stream          func   2.010        0.203        2.875        0.063
-   register port inputs   func   8.687        0.676        9.727        0.227
-   register port outputs  func   8.259        0.291        9.546        0.085
-   input stream           shift  27.765       0.314        28.936       0.112
-   output stream          shift  28.340       0.203        29.205       0.063
-   register port inputs   shift  27.687       0.676        28.727       0.227
-   register port outputs  shift  27.260       0.292        28.546       0.085
-   ``scan_in``            shift  27.398       0.634        28.843       0.189
-   ``scan_out``           shift  26.955       0.777        28.420       0.291
-   resets                 shift  24.721       0.426        27.733       0.140
+   input stream           func   2.147        0.607        3.344        0.181
+   output stream          func   1.903        0.279        2.835        0.089
+   register port inputs   func   8.513        0.633        9.655        0.246
+   register port outputs  func   9.174        0.258        9.945        0.075
+   input stream           shift  27.778       0.607        28.974       0.181
+   output stream          shift  28.233       0.279        29.165       0.089
+   register port inputs   shift  27.513       0.633        28.655       0.246
+   register port outputs  shift  28.174       0.258        28.945       0.075
+   ``scan_in``            shift  26.994       0.444        28.805       0.259
+   ``scan_out``           shift  26.843       0.159        28.301       0.098
+   resets                 shift  23.674       0.778        27.453       0.273
    =====================  =====  ===========  ===========  ===========  ===========
 
 5. Resets and the first access
@@ -452,7 +481,10 @@ low. ``rst_n`` is synchronized into ``clk`` and must stay low for at least
 four cycles of ``clk``. ``cfg_rst_n`` is synchronized into ``cfg_clk`` for the
 port side of the handshake and into ``clk`` for the core side and the
 configuration registers, so both clocks must run, for at least four cycles
-of ``cfg_clk``. Each reset can be applied alone, as the table shows.
+of ``cfg_clk`` and at least 12 cycles of ``clk`` (87.3 ns). A shorter
+configuration reset can end before the table access that it abandons, whose
+end then completes the next access early (section 9). Each reset can be
+applied alone, as the table shows.
 
 .. table:: Reset of one domain alone
 
@@ -501,33 +533,33 @@ straight to the reset pins in place of the synchronized resets, and the
 tester holds both high while shifting. In functional use ``scan_en``,
 ``test_mode`` and ``scan_in`` are held at 0. Each ``scan_out`` pin follows the
 last flop of its chain in functional use too, so it toggles and carries no
-function. The chains of run 013 are listed below.
+function. The chains of run 016 are listed below.
 
-.. table:: Scan chains, run 013
+.. table:: Scan chains, run 016
 
    =====  ===============  ================  ================  ==============  ====================
    Chain  Input            Output            Flops             Lockup latches  Clock domains
    =====  ===============  ================  ================  ==============  ====================
-   0      ``scan_in[0]``   ``scan_out[0]``   751               1               ``cfg_clk``, ``clk``
+   0      ``scan_in[0]``   ``scan_out[0]``   750               1               ``cfg_clk``, ``clk``
    1      ``scan_in[1]``   ``scan_out[1]``   751               0               ``clk``
    2      ``scan_in[2]``   ``scan_out[2]``   751               0               ``clk``
    3      ``scan_in[3]``   ``scan_out[3]``   751               0               ``clk``
-   4      ``scan_in[4]``   ``scan_out[4]``   751               0               ``clk``
+   4      ``scan_in[4]``   ``scan_out[4]``   750               0               ``clk``
    5      ``scan_in[5]``   ``scan_out[5]``   751               0               ``clk``
    6      ``scan_in[6]``   ``scan_out[6]``   751               0               ``clk``
    7      ``scan_in[7]``   ``scan_out[7]``   751               0               ``clk``
    =====  ===============  ================  ================  ==============  ====================
 
-The chains hold 6,008 flops in all, five of them the register copies that
+The chains hold 6,006 flops in all, three of them the register copies that
 the flow adds for the fanout target (``flow/replicate.tcl``). The lockup latch
 (``scan_lockup_0_0``, an sg13g2_dllrq_1) sits in chain 0 where the last
 ``cfg_clk`` flop hands over to the first ``clk`` flop, and is placed at that
 ``clk`` flop. Its gate is the clock of the last ``cfg_clk`` flop, and it is
 transparent while that clock is low, so it holds the last ``cfg_clk`` bit for
 half a cycle. No chain ends on the first stage of a synchronizer. On the
-final layout of run 013 the shift simulation gave the pattern at every
+final layout of run 016 the shift simulation gave the pattern at every
 ``scan_out`` after its chain's length. The worst shift-mode slack was
-16.972 ns of setup at slow (into the lockup latch) and 0.051 ns of hold at
+16.434 ns of setup at slow (into the lockup latch) and 0.051 ns of hold at
 fast.
 
 7. SRAM test and BIST pins
@@ -570,66 +602,149 @@ again.
 
 All power figures are at the typical corner (1.20 V, 25 C), with ``clk`` at
 7.27 ns and ``cfg_clk`` at 20 ns. ``make measure-idle-power`` simulated the
-final netlist of run 013 on the workload case and computed the power over
+final netlist of run 016 on the workload case and computed the power over
 two windows: full load, where one full column of 384 returns leaves on
-consecutive edges while the next column streams in, and idle, a stretch
-with the clocks running and no column in flight. The SRAM figures of the
-windows are those of the kit's typical SRAM models. Sign-off computed the
-average over the whole workload run (362.1 µs), SRAMs included.
+consecutive edges while the next column streams in, and idle, a stretch of
+2,000 cycles with the clocks running and no column in flight. The SRAM
+figures of the windows are those of the kit's typical SRAM models. Sign-off
+computed the average over the whole workload run (362.1 µs), SRAMs
+included.
 
-.. table:: Power, typical corner, run 013
+.. table:: Power, typical corner, run 016
 
    ==================  ==============  ==========  ==========
    Condition           Standard cells  SRAMs       Total
    ==================  ==============  ==========  ==========
-   full load           64.500 mW       25.3 mW     89.8 mW
-   idle                7.386 mW        0.254 mW    7.64 mW
-   workload average    14.92 mW        3.46 mW     18.37 mW
+   full load           52.600 mW       25.3 mW     77.9 mW
+   idle                5.406 mW        0.254 mW    5.66 mW
+   workload average    10.859 mW       3.459 mW    14.318 mW
    ==================  ==============  ==========  ==========
 
-The idle standard-cell power is 11.5% of the full-load power, against the
+The idle standard-cell power is 10.3% of the full-load power, against the
 limit of 15%. The limit applies to the standard cells, so the SRAMs are left
-out of the ratio. Of the workload average, the clock network takes 7.82 mW
-and leakage 0.014 mW.
+out of the ratio. Of the workload average, the clock network takes 4.312 mW
+and leakage 0.012 mW.
+
+``make measure-clock-power`` computed the power of the clock network by
+branch on the final layout of run 016 with its typical-corner extraction,
+once with the activity of sign-off's workload run and once with the idle
+window above. The table compares it with release 1.1, measured the same way
+on the layout of run 013 (run record "Run 014: clock network of release 1.1,
+before change"). The registers' own power is not included.
+
+.. table:: Clock network by branch, typical corner (mW)
+
+   ==================  ============  ===========  ===========  ===========  ===========
+   Branch              Registers     Workload     Workload     Idle         Idle
+                       below         release 1.1  release 1.2  release 1.1  release 1.2
+   ==================  ============  ===========  ===========  ===========  ===========
+   trunk               0             0.271        0.274        0.272        0.274
+   ``u_input`` gate    1,299         in free      1.224        in free      1.674
+   ``u_pipe_gate``     3,008         1.857        0.927        0.003        0.002
+   table gate          1,060         0.217        0.145        0.003        0.002
+   free                556           4.616        1.442        4.338        1.376
+   SRAM taps           6 SRAMs       0.486        0.159        0.486        0.159
+   ``cfg_clk``         84            0.372        0.142        0.388        0.147
+   all                 6,007         7.819        4.312        5.489        3.635
+   ==================  ============  ===========  ===========  ===========  ===========
+
+The registers are those of release 1.2. In release 1.1 the write buffer and
+the tracker had no root gate, and their 1,299 registers were on the free
+branch with 557 others. The network of release 1.2 has 2,856 cells, mostly
+sg13g2_buf_2, against 1,850 cells of release 1.1, mostly sg13g2_buf_16, and
+the internal power of its buffers at the workload fell from 5.384 to 2.380
+mW. At idle the gated branches stop, except the branch of
+``u_input.u_clock_gate``. The idle window lies in a gap of the workload that
+stays short of its flush time of 5,000 cycles, so the last columns stay held
+and the gate stays open, as the specification (section 5.1) requires. Its
+branch therefore ran at every edge of the window and took more power than at
+the workload average (section 9). The registers' own power, which a gate
+stops as well, was 4.594 mW at the workload and 1.853 mW at idle, 1.518 mW
+of it below ``u_input.u_clock_gate``.
+
+``make measure-idle-power-closed`` computes the idle power with every root
+gate closed. It simulates the final netlist of run 016 at gate level on the
+``long_idle`` case and takes the 2,000 edges before the column that follows
+the longest stretch without input (edges 19,044 to 21,044). By then the held
+column has flushed and every root gate is closed. The standard cells took
+2.246 mW in that window, SRAMs excluded.
 
 9. Open and estimated
 =====================
 
-Every figure that depends on the layout is that of run 013, unless the text
-names another run. The run record "Run 013: release 1.1, derated timing
-models and a clock buffer" describes that run: one ``make signoff`` in a
-fresh clone with an empty build folder. Its sign-off run ended in SIGNOFF
-PASS with 29 checks passed and none failed. The lock check did not apply,
-because the run was made from a clone outside the project's folder, and
-neither did the record check, because the run wrote the record. The
-configuration gives the frozen, levels and faults checks nothing to check.
-Setup in the functional mode was met by 0.160 ns at slow and hold by
-0.051 ns at fast, no pin exceeded the kit's slew, capacitance or fanout
-limit, no clock pin exceeded the slew limit of 150 ps, DRC found no marker,
-LVS found no open or short, and every project script passed, fanout
-included (worst flop output 14 loads). DRC and LVS took the SRAM macros as
-black boxes, and DRC did not check density. ``make read-views`` passed on
-the run's views and sign-off figures (section 4.3), and refused both of its
-bad inputs. The release run on this layout (``signoff run --release``)
-ended in SIGNOFF PASS with 31 checks passed, and the block is released as
-1.1 from it.
+Every figure that depends on the layout is that of run 016, unless the text
+names another run. Run 016 is one ``make signoff`` in a fresh clone of
+commit ``ed7f164``, and it builds release 1.2. Against release 1.1 it adds
+the root gate of the write buffer and the input tracker, rebuilds the clock
+tree for power, and gives ``cfg_clk`` a port buffer and a tree balanced from
+its port down (section 3).
 
-Release 1.0 (run 011) was released with Liberty models that ``make
-read-views`` refused: against sign-off's port figures they were up to
-0.119 ns optimistic (``out_valid`` setup at slow) and 0.040 ns pessimistic
-(output hold at slow). Its arcs carried no derate, its scalar clock arcs
-left out the edge at the ``clk`` pin, which then loaded the SoC tree with
-0.149 pF, and its read-back counted the output load twice. Release 1.1
-replaces those models. The items below are open or rest on estimates.
+The sign-off run of run 016 ended in @SIGNOFF_VERDICT@. In it, setup in the
+functional mode was met by 0.086 ns at slow and hold by 0.051 ns at fast. No
+pin exceeded the kit's slew, capacitance or fanout limit, no clock pin
+exceeded the slew limit of 150 ps, no port register exceeded its port-skew
+limit, DRC found no marker and LVS found no open or short. DRC and LVS took
+the SRAM macros as black boxes, and DRC did not check density. The workload
+average power of 14.318 mW met the goal of 16 mW. The project's scripts
+measured a register skew of ``clk`` of 0.273 ns at slow against the limit of
+0.40 ns, a clock network of 4.312 mW at the workload against the limit of
+5.5 mW, an idle ratio of 10.3%, a worst flop output of 15 loads and hold
+buffers of 0.98% of the cell area. ``make read-views`` refused both of its bad
+inputs. On the run's views it failed on all four timing models, only because
+sign-off's endpoint table holds no hold figure for ``reg_req``, and every
+figure that it compared lay within its bounds (section 4.3).
 
-* The delay buffers that the clock tree places ahead of the two root clock
-  gates and on the root of ``cfg_clk`` stay as in earlier runs.
-* The models' guard band of 0.1 ps (section 4.2) covers rounding and the
-  driver's share; without it, models written from the same layout (run
-  012's build folder, before run 013) were up to 0.046 ps optimistic at
-  ``in_data`` in the shift mode. Between table points the models
-  interpolate, so a load far from a table point needs the margin of
-  section 4.2.
+Release 1.1 (run 013) had the same outline, pins and power grid, with a
+clock tree of sg13g2_buf_16 in which the write buffer and the tracker had
+no root gate. Release 1.0 (run 011) was released with timing models that
+``make read-views`` refused, and release 1.1 replaced them.
+
+Sign-off counts each port budget from an arrival of the reference register,
+the register whose arrival lies nearest its clock's mean, and not from the
+mean itself as section 4.1 does. It takes that register's late arrival for a
+max delay and its early arrival for a min delay. In run 016 the reference
+register of each clock lies within 0.1 ps of the clock's mean. The late and
+early arrivals of the reference register of ``clk`` lie 0.158 ns from the mean
+at slow and 0.066 ns at fast. Those of ``cfg_clk`` lie 0.173 ns after and
+0.174 ns before the mean at slow, and 0.067 ns from it at fast. Sign-off's
+input figures are therefore that much pessimistic against the budgets of
+section 4.1, and its output figures that much optimistic. The models count
+from the same arrivals as sign-off. With the budgets counted from the mean,
+the slack that ``make read-views`` gives stays positive for every group in
+both modes at both corners (section 4.3). The read-back takes the middle of
+the reference register's early and late arrival as the mean, which lies within
+0.1 ps of the true mean for both clocks.
+
+The SoC must keep two margins with the timing models. Every figure of the
+models is moved 0.1 ps away from optimism (section 4.2), a guard band that
+covers rounding and the driver's share of the clock arrival. Without it,
+models written from the layout of run 012 were up to 0.046 ps optimistic at
+``in_data`` in the shift mode. Between table points an STA tool
+interpolates linearly. On the models of run 016 the delay at the middle of
+every three table points lies within 1.5 ps of the line through its
+neighbours up to 0.0936 pF of outside load, and within 31.9 ps up to 1.2 pF
+(0.9 ps and 45 ps on the models of release 1.1). A load that lies far from
+a table point must be given that much margin.
+
+The items below are open or rest on estimates.
+
+* The ``cfg_clk`` tree is balanced from its port down, and after the tree
+  step its mean arrival lay 0.027 ns ahead of that of ``clk`` at slow, with
+  parasitics estimated from placement. On the extracted layout it lies
+  0.301 ns after that of ``clk`` at slow and 0.021 ns after it at fast. The
+  shift mode, which times the two clocks in phase, met setup and hold with
+  this offset (section 6). The ``cfg_clk`` registers spread over 0.354 ns at
+  slow, the lockup latch of chain 0 being the earliest, and its 79 port
+  registers stay within 0.140 ns of its mean, against the limit of 0.6 ns.
+* The enable of ``u_input.u_clock_gate`` stayed high through the whole idle
+  window, because held columns wait for their flush there (section 8), so
+  the idle figures include that branch and its registers running. With
+  every root gate closed the standard cells take 2.246 mW (section 8).
+* The flow's report after clock tree synthesis gives the SRAM clock pins a
+  lead of 0.16 to 0.49 ns over their launch registers at slow after hold
+  repair, against the 0.30 ns of the specification, with the parasitics
+  estimated at that stage. The leads have not been measured on the
+  extracted layout, on which sign-off met hold at the SRAM inputs.
 * The static IR drop was computed with the workload's average power, not
   with that of the full-load window. The drop at full load has not been
   computed.
@@ -646,3 +761,8 @@ replaces those models. The items below are open or rest on estimates.
 * The kit's fast SRAM model is characterized at −55 C while the cells' is
   at −40 C, so fast-corner figures that involve the SRAMs rest on that
   model.
+* A configuration reset shorter than 12 cycles of ``clk`` can let a table
+  access that it abandons complete the next access early. A formal check of
+  the register port's address hold fails without that minimum (``make
+  prove-survivors-case``). The case has not been reproduced in simulation.
+  The specification, section 5.3, now requires the minimum (section 5).

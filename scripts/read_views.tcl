@@ -766,7 +766,7 @@ dict for {group definition} $groups {
       set has_signoff [dict exists $signoff $side $port]
       if {$model eq "" && !$has_signoff} continue
       if {$model eq "" || !$has_signoff} {
-        lappend unmatched "$port ([expr {$model eq "" ? "no model path" : "not in sign-off's table"}])"
+        lappend unmatched "$port ([expr {$model eq "" ? "no model path" : "model [format %.6f $model], not in sign-off's table"}])"
         continue
       }
       set figure [dict get $signoff $side $port]
