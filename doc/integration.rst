@@ -679,9 +679,13 @@ the root gate of the write buffer and the input tracker, rebuilds the clock
 tree for power, and gives ``cfg_clk`` a port buffer and a tree balanced from
 its port down (section 3).
 
-The sign-off run of run 016 ended in @SIGNOFF_VERDICT@. In it, setup in the
-functional mode was met by 0.086 ns at slow and hold by 0.051 ns at fast. No
-pin exceeded the kit's slew, capacitance or fanout limit, no clock pin
+The sign-off run of the ``make signoff`` call of run 016 failed only its
+``rebuilt`` check, because the committed models were still those of run 015,
+and passed the other 28. Once run 016's models were committed, the release
+check on the same build folder (``signoff run --release``, commit
+``c69cdc7``) ended in SIGNOFF PASS with 31 checks passed. In that run,
+setup in the functional mode was met by 0.086 ns at slow and hold by
+0.051 ns at fast. No pin exceeded the kit's slew, capacitance or fanout limit, no clock pin
 exceeded the slew limit of 150 ps, no port register exceeded its port-skew
 limit, DRC found no marker and LVS found no open or short. DRC and LVS took
 the SRAM macros as black boxes, and DRC did not check density. The workload

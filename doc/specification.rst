@@ -97,8 +97,8 @@ All quantities are unsigned integers unless stated. For each neighbor echo x
 with range r\ :sub:`x` and the target's range r\ :sub:`t` (both raw, before the
 range offset):
 
-* x is in the crosstalk window when |r\ :sub:`x` − r\ :sub:`t`| ≤ XTALK_WINDOW,
-* x blooms when it is saturated and |r\ :sub:`x` − r\ :sub:`t`| ≤ BLOOM_WINDOW.
+* x is in the crosstalk window when \|r\ :sub:`x` − r\ :sub:`t`\| ≤ XTALK_WINDOW,
+* x blooms when it is saturated and \|r\ :sub:`x` − r\ :sub:`t`\| ≤ BLOOM_WINDOW.
 
 Lane j forms the sum S\ :sub:`j` of the intensities of its echoes in the
 crosstalk window (at most 3 × 4095, 14 bits). The correction and the

@@ -225,11 +225,42 @@ pattern.
 Release run
 ===========
 
-The release run had not ended when this record was written.
+With run 016's models, ``runs/signoff.csv``, the pictures and the path
+excerpts committed (``ed47bf6``), ``signoff run signoff/cuillin_ical.toml
+--release -j 8 -D build=<run 016's build folder>/flow --out
+build/signoff/release`` was run from the project's folder from 00:17 to
+00:33. It ended in SIGNOFF PASS with 31 checks passed (lock, rebuilt and
+record among them). Its DRC left out the kit's extra rules, as a release of
+over 10,000 cells does; the ``make signoff`` call had run them and passed.
+
+``make read-views`` on run 016's views then failed in all four models on
+one comparison: sign-off's endpoint table holds no hold row for
+``reg_req``. Its only two endpoints, the D pins of ``u_reg_port.reg_ack``
+and ``u_reg_port.request_out`` (traced in the final database), have their
+worst hold paths from ``u_reg_port.u_ack_sync.stage2`` (0.885 and 0.631 ns
+at slow), where run 015's table had ``reg_req`` at ``reg_ack`` (0.675 ns).
+The model gives ``reg_req`` 0.891 ns at slow and 0.311 ns at fast, and the
+table bounds the true figure only from below, so the arc cannot be judged.
+Every other figure agreed within the guard band and none was optimistic:
+
+.. code-block:: text
+
+   register_inputs   hold       45   0.459171 reg_wdata[17]      0.459071 reg_wdata[17]    -0.000099  0.000109  FAIL
+        1 ports on one side only: {reg_req (model 0.890881, not in sign-off's table)}
+   read_views func_slow: 1 checks failed
+
+The miss stands in ``signoff/pending`` under ``read-views`` (``c69cdc7``).
+The release check was run again on that commit from 00:39 to 00:54 and
+ended in SIGNOFF PASS with 31 checks passed, since the row is the project's
+own. Release 1.2 is run 016's layout with the files of ``c69cdc7``, with
+that project check open.
 
 Open and unchecked
 ==================
 
+* ``make read-views`` cannot compare the ``reg_req`` hold arc of the four
+  models (above), so the hand-off models are released with one arc
+  unchecked.
 * Mutants 98 and 103 survive. 98 shows only in ``out_data`` while
   ``out_valid`` is low, and 103 rests on reasoning (``015_clock_power.rst``).
   The proof of 108 also assumes that a pipeline read stalls a table access

@@ -20,11 +20,11 @@ and east edges.
 
 The figures come from run 016 (`runs/016_release_1_2.rst`), one `make
 signoff THREADS=10 SIGNOFF_CORES=8` in a fresh clone of commit `ed7f164`,
-and its release run (not yet recorded).
+and the release check on its build folder at commit `c69cdc7`.
 
 | Target | Limit | Release 1.2 (run 016) | Release 1.1 (run 013) | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | 28 of 29 in the make call (`rebuilt` failed on the views it replaced) | PASS, 29 checks | `signoff run --release` |
+| Sign-off | SIGNOFF PASS | PASS, 31 checks | PASS, 31 checks | `signoff run --release` |
 | Column throughput | at most 385 cycles | 384 | 384 | bench, `column_cycles` |
 | Latency, read to output | one value, at most 20 | 16 | 16 | `make measure-latency` |
 | Setup, functional, slow | ≥ 0 | +0.086 ns | +0.160 ns | sign-off `slack` |
@@ -47,7 +47,7 @@ and its release run (not yet recorded).
 | Coverage | 90 % | 100 % lines, 99.3 % branches | same | sign-off `coverage` |
 | DRC, LVS, antennas | clean | clean | clean | sign-off |
 | Static IR drop | 3 % | 0.051 % | 0.087 % | sign-off `ir` |
-| Timing models against sign-off | never optimistic | not yet recorded | passed | `make read-views` |
+| Timing models against sign-off | never optimistic | **fails**: `reg_req` hold has no sign-off figure; every other figure agrees (347 in func, 383 in shift, per corner) | passed | `make read-views` |
 
 ## Tools
 
@@ -85,19 +85,23 @@ The proofs of two surviving mutants run outside CI, in about 25 minutes:
 
 ## Status
 
-**Release 1.2** is run 016's layout with the files
-of commit `ed47bf6`. Its release run had not ended when this README was written, so release 1.2 is not yet signed off. Against release 1.1 it adds
-the write-buffer and tracker root gate, a clock tree rebuilt for power and a
-buffered, balanced `cfg_clk` tree, which lower the workload power from 18.37
-to 14.32 mW and the clock skew from 0.538 to 0.273 ns.
+**Release 1.2** is run 016's layout with the files of commit `c69cdc7`.
+Sign-off's release check on it ended in SIGNOFF PASS with 31 checks. One
+project check is open and listed in `signoff/pending`: `make read-views`
+cannot compare the `reg_req` hold arc of the four timing models, because
+sign-off's endpoint table of run 016 holds no hold figure for that port.
+Against release 1.1, release 1.2 adds the write-buffer and tracker root
+gate, a clock tree rebuilt for power and a buffered, balanced `cfg_clk`
+tree, which lower the workload power from 18.37 to 14.32 mW and the clock
+skew from 0.538 to 0.273 ns.
 
 Release 1.1 is run 013's layout with the files of commit `b1457da`, and
 release 1.0 run 011's with those of `b7895e0`.
 
-Open items: two surviving mutants rest on reasoning only (98 changes
-`out_data` only while `out_valid` is low; 103 is argued unreachable), and
-two are proved equivalent by `make prove-survivors` (18, and 108 given the
-configuration reset's minimum length of specification section 5.3). The
-SoC must keep the timing models' margins and note sign-off's port-budget
-reference (`doc/integration.rst`, section 9). The figures above come from
-commit `ed47bf6`.
+Other open items: two surviving mutants rest on reasoning only (98 changes
+`out_data` only while `out_valid` is low, and 103 is argued unreachable),
+while 18 and 108 are proved equivalent by `make prove-survivors` (108 given
+the minimum configuration reset of specification section 5.3). The SoC must
+keep the timing models' margins and note sign-off's port-budget reference
+(`doc/integration.rst`, section 9). The figures above come from commit
+`c69cdc7`.
