@@ -229,7 +229,7 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/views/$(DESIGN).lef
 	$(MAKE) $(SIGNOFF_MEASURE) measure measure-cases
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)
 	$(MAKE) $(SIGNOFF_MEASURE) measure-clock-power measure-clock-power-case
-	$(MAKE) read-views read-views-case read-views-derate-case table-linearity
+	$(MAKE) read-views read-views-case read-views-derate-case read-views-flat-case table-linearity
 
 # ------------------------------------------------------------------------------
 # Target measurements
@@ -253,7 +253,8 @@ SCAN_DB      ?= $(BUILD)/4_place.odb
 .PHONY: measure-utilization-case measure-idle-power-case measure-scan-case
 .PHONY: measure-clock measure-clock-slow measure-clock-fast measure-clock-case measure-clock-skew-case
 .PHONY: measure-clock-power measure-clock-power-case
-.PHONY: read-views read-views-case read-views-derate-case table-linearity $(addprefix read-views-,lef $(TIMING_VIEWS))
+.PHONY: read-views read-views-case read-views-derate-case read-views-flat-case table-linearity
+.PHONY: $(addprefix read-views-,lef $(TIMING_VIEWS)) $(addprefix read-views-flat-,$(TIMING_VIEWS))
 
 measure: measure-latency measure-unknown measure-fanout measure-hold measure-utilization \
   measure-idle-power measure-idle-power-closed measure-scan measure-clock
@@ -431,10 +432,33 @@ READ_VIEWS_OUT := build/read_views
 # sign-off run.
 read-views: $(addprefix read-views-,lef $(TIMING_VIEWS))
 
-$(addprefix read-views-,lef $(TIMING_VIEWS)): read-views-%: $(BUILD)/views/$(DESIGN).lef
+read-views-lef: $(BUILD)/views/$(DESIGN).lef
 	@mkdir -p $(READ_VIEWS_OUT)
-	VIEWS_DIR=$(BUILD)/views VIEW=$* SIGNOFF_DIR=$(SIGNOFF_OUT) \
+	VIEWS_DIR=$(BUILD)/views VIEW=lef OUT_DIR=$(READ_VIEWS_OUT) $(MEASURE) -log $(READ_VIEWS_OUT)/lef.log scripts/read_views.tcl
+
+$(addprefix read-views-,$(TIMING_VIEWS)): read-views-%: $(BUILD)/views/$(DESIGN).lef read-views-flat-%
+	VIEWS_DIR=$(BUILD)/views VIEW=$* SIGNOFF_DIR=$(SIGNOFF_OUT) OUT_DIR=$(READ_VIEWS_OUT) FLAT_FILE=$(READ_VIEWS_OUT)/flat/$*.tsv \
 	  $(MEASURE) -log $(READ_VIEWS_OUT)/$*.log scripts/read_views.tcl
+
+# Each port's worst path and its endpoint's, timed flat on the sign-off run's
+# layout and parasitics, for a port that sign-off's endpoint table doesn't
+# name (read_views compares the endpoints with that table first)
+$(addprefix read-views-flat-,$(TIMING_VIEWS)): read-views-flat-%:
+	@mkdir -p $(READ_VIEWS_OUT)/flat
+	VIEW=$* SIGNOFF_DIR=$(SIGNOFF_OUT) FLAT_FILE=$(READ_VIEWS_OUT)/flat/$*.tsv \
+	  $(MEASURE) -log $(READ_VIEWS_OUT)/flat/$*.log scripts/flat_ports.tcl
+
+# A flat file whose first endpoint figure is 1 ps above sign-off's must be
+# refused
+read-views-flat-case: $(BUILD)/views/$(DESIGN).lef read-views-flat-func_slow
+	@rm -rf $(READ_VIEWS_OUT)/flat_case
+	@mkdir -p $(READ_VIEWS_OUT)/flat_case
+	awk -F'\t' -v OFS='\t' '$$1 == "endpoint" && !done { $$4 = sprintf("%.6f", $$4 + 0.001); done = 1 } { print }' \
+	  $(READ_VIEWS_OUT)/flat/func_slow.tsv > $(READ_VIEWS_OUT)/flat_case/func_slow.tsv
+	! VIEWS_DIR=$(BUILD)/views VIEW=func_slow SIGNOFF_DIR=$(SIGNOFF_OUT) OUT_DIR=$(READ_VIEWS_OUT)/flat_case \
+	  FLAT_FILE=$(READ_VIEWS_OUT)/flat_case/func_slow.tsv \
+	  $(MEASURE) -log $(READ_VIEWS_OUT)/flat_case.log scripts/read_views.tcl
+	grep -q "^FAIL flat session .*largest difference 0\.001000 ns" $(READ_VIEWS_OUT)/flat_case.log
 
 # How far each output table departs from the line that an STA tool
 # interpolates between its points
@@ -443,12 +467,13 @@ table-linearity: $(BUILD)/views/$(DESIGN).lef
 
 # The model as write_timing_model leaves it, without the derates, must be
 # refused as optimistic
-read-views-derate-case: $(BUILD)/views/$(DESIGN).lef
+read-views-derate-case: $(BUILD)/views/$(DESIGN).lef read-views-flat-func_slow
 	@rm -rf $(READ_VIEWS_OUT)/no_derates
 	@mkdir -p $(READ_VIEWS_OUT)/no_derates
 	cp $(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_func.sdc $(BUILD)/views/$(DESIGN)_func_slow.clocks \
 	  $(BUILD)/views/nominal/$(DESIGN)_func_slow.lib $(READ_VIEWS_OUT)/no_derates
 	! VIEW=func_slow VIEWS_DIR=$(READ_VIEWS_OUT)/no_derates OUT_DIR=$(READ_VIEWS_OUT)/no_derates SIGNOFF_DIR=$(SIGNOFF_OUT) \
+	  FLAT_FILE=$(READ_VIEWS_OUT)/flat/func_slow.tsv \
 	  $(MEASURE) -log $(READ_VIEWS_OUT)/derate_case.log scripts/read_views.tcl
 	grep -q "^input_stream  *setup .* +0\.[0-9]* .*FAIL$$" $(READ_VIEWS_OUT)/derate_case.log
 

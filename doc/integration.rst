@@ -385,6 +385,19 @@ arrival that sign-off counts it from. Each port's worst slack in the top is
 then compared with the worst slack of the paths that the port starts or
 ends in sign-off's endpoint table, in both modes at slow and at fast.
 
+That table gives only the worst path of each endpoint, so a port whose
+worst path is not the worst at any endpoint has no figure there. For such a
+port the read-back takes its figure from a flat session of its own
+(``scripts/flat_ports.tcl``), which times sign-off's own layout and
+extracted parasitics at the one corner with the mode's constraints, in
+sign-off's order. That session writes each port's worst path on each side
+and the worst path at that path's endpoint. Its figures are used only if
+every endpoint figure equals sign-off's table within 0.01 ps and no port
+figure lies below its endpoint's or above sign-off's own row for the port;
+otherwise the read-back fails (``make read-views-flat-case``, an endpoint
+figure raised by 1 ps, is refused). This is the project's own timing of the
+signed-off layout, not a sign-off check.
+
 A model figure must not be more optimistic than sign-off's by more than
 0.01 ps, which covers sign-off's printing to 1 fs. The largest pessimism
 that a model may show follows from how it is built:
@@ -418,10 +431,10 @@ the model's slack less sign-off's over every port of every budgeted group.
    =====  ======  =====  ===================  ===================
    Mode   Corner  Ports  Most optimistic      Most pessimistic
    =====  ======  =====  ===================  ===================
-   func   slow    347    −0.000093            0.000110
-   func   fast    347    −0.000098            0.000112
-   shift  slow    383    −0.000071            0.000114
-   shift  fast    383    −0.000057            0.000114
+   func   slow    348    −0.000093            0.000110
+   func   fast    348    −0.000098            0.000112
+   shift  slow    384    −0.000071            0.000114
+   shift  fast    384    −0.000057            0.000114
    =====  ======  =====  ===================  ===================
 
 "Most optimistic" is the largest of the model's slack less sign-off's over
@@ -432,13 +445,12 @@ read-views`` on the views of run 016, against the sign-off run of run 016.
 The ports count once for setup and once for hold. In run 016 sign-off's
 endpoint table holds no hold figure for ``reg_req`` in either mode at either
 corner, because the worst hold path into each register that ``reg_req``
-reaches starts at another register of the port. Its hold is therefore not
-compared. The model gives ``reg_req`` a hold slack of 0.891 ns at slow and
-0.311 ns at fast in the functional mode, and sign-off's table bounds the
-true figure only from below (0.631 ns at slow), so whether the model is
-optimistic for that one arc is not known. The read-back counts the missing figure as a failure, so
-``make read-views`` failed on all four models although every figure that
-it compared lay within the bounds above. In the functional mode
+reaches starts at another register of the port. Its figure comes from the
+flat session: 0.890986 ns at slow and 0.311183 ns at fast, against the
+model's 0.890881 and 0.311083 ns, which are 0.10 ps pessimistic. The flat
+session's endpoint figures (366 in the functional mode and 384 in shift
+mode at each corner) differed from sign-off's table by at most 0.002 ps.
+In the functional mode
 the resets and the scan ports are bounded wires, which no timing model can
 hold, so they are not compared. Setup, hold and the ports of ``cfg_clk``
 agree alike, because the terms that release 1.0's models missed (the
@@ -693,10 +705,10 @@ average power of 14.318 mW met the goal of 16 mW. The project's scripts
 measured a register skew of ``clk`` of 0.273 ns at slow against the limit of
 0.40 ns, a clock network of 4.312 mW at the workload against the limit of
 5.5 mW, an idle ratio of 10.3%, a worst flop output of 15 loads and hold
-buffers of 0.98% of the cell area. ``make read-views`` refused both of its bad
-inputs. On the run's views it failed on all four timing models, only because
-sign-off's endpoint table holds no hold figure for ``reg_req``, and every
-figure that it compared lay within its bounds (section 4.3).
+buffers of 0.98% of the cell area. ``make read-views`` refused its three bad
+inputs and passed on all four timing models, every figure within its bounds,
+with the hold figure of ``reg_req``, which sign-off's endpoint table does not
+hold, taken from the flat session (section 4.3).
 
 Release 1.1 (run 013) had the same outline, pins and power grid, with a
 clock tree of sg13g2_buf_16 in which the write buffer and the tracker had

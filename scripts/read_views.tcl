@@ -684,6 +684,7 @@ foreach delay $port_delays {
 # startpoint. A port's figure is the worst row that it starts (an input) or
 # ends (an output).
 set signoff [dict create]
+set signoff_end [dict create]
 set rows 0
 foreach line [split [read_text $signoff_table] \n] {
   if {![string match "slack\t*" $line]} continue
@@ -695,6 +696,9 @@ foreach line [split [read_text $signoff_table] \n] {
   }
   lassign $fields - side kind - value endpoint startpoint
   incr rows
+  if {![dict exists $signoff_end $side $endpoint] || [dict get $signoff_end $side $endpoint] > $value} {
+    dict set signoff_end $side $endpoint $value
+  }
   foreach name [list $startpoint $endpoint] {
     if {[string first / $name] >= 0} continue
     if {[dict exists $signoff $side $name] && [dict get $signoff $side $name] <= $value} continue
@@ -705,6 +709,80 @@ if {!$rows} {
   puts "FAIL $signoff_table holds no slack rows"
   exit 1
 }
+
+# Integration notes, section 4: a model figure may not be more optimistic
+# than sign-off's beyond the six decimals that sign-off prints, nor more
+# pessimistic than the model's guard band and rounding allow
+set rounding  0.000010
+set pessimism_bound 0.000200
+
+# ------------------------------------------------------------------------------
+# Flat figures where sign-off's table has none
+# ------------------------------------------------------------------------------
+
+# A port whose worst path is not the worst at its endpoint has no row in
+# sign-off's table. scripts/flat_ports.tcl times sign-off's layout and
+# parasitics flat with the same constraints, and gives each port's worst path
+# and the worst path at that path's endpoint. Its figures stand in for such a
+# port only if every endpoint figure that it gives equals sign-off's, and a
+# port figure is never above the figure of its own endpoint. Both sessions
+# print six decimals, and their sums of a path's delays, up to 28 ns in shift
+# mode, differ in the last digits (2 fs on run 016), so figures agree within
+# the rounding allowed to the model.
+set flat_agreement $rounding
+set flat_largest 0.0
+set flat_file [expr {[info exists ::env(FLAT_FILE)] ? $::env(FLAT_FILE) : "$output/flat/$view.tsv"}]
+set flat [dict create]
+set flat_port_end [dict create]
+set flat_end [dict create]
+foreach line [split [read_text $flat_file] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set fields [split $line \t]
+  set kind [lindex $fields 0]
+  if {!(($kind eq "port" && [llength $fields] == 6) || ($kind eq "endpoint" && [llength $fields] == 5))
+      || [lindex $fields 2] ni {max min} || ![string is double -strict [lindex $fields 3]]} {
+    puts "FAIL $flat_file: unread line '$line'"
+    exit 1
+  }
+  lassign $fields kind name side value endpoint
+  if {$kind eq "port"} {
+    dict set flat $side $name $value
+    dict set flat_port_end $side $name $endpoint
+  } else {
+    dict set flat_end $side $name $value
+  }
+}
+set flat_faults {}
+set flat_checked 0
+dict for {side ends} $flat_end {
+  dict for {endpoint value} $ends {
+    incr flat_checked
+    if {![dict exists $signoff_end $side $endpoint]} {
+      lappend flat_faults "$endpoint $side: no row in sign-off's table"
+    } else {
+      set difference [expr {abs($value - [dict get $signoff_end $side $endpoint])}]
+      set flat_largest [expr {max($flat_largest, $difference)}]
+      if {$difference > $flat_agreement} {
+        lappend flat_faults "$endpoint $side: flat $value, sign-off [dict get $signoff_end $side $endpoint]"
+      }
+    }
+  }
+}
+dict for {side ports} $flat {
+  dict for {port value} $ports {
+    set endpoint [dict get $flat_port_end $side $port]
+    if {![dict exists $flat_end $side $endpoint]} {
+      lappend flat_faults "$port $side: its endpoint $endpoint has no flat figure"
+    } elseif {$value < [dict get $flat_end $side $endpoint] - $flat_agreement} {
+      lappend flat_faults "$port $side: $value below its endpoint's worst [dict get $flat_end $side $endpoint]"
+    }
+    if {[dict exists $signoff $side $port] && $value > [dict get $signoff $side $port] + $flat_agreement} {
+      lappend flat_faults "$port $side: flat $value above sign-off's row [dict get $signoff $side $port]"
+    }
+  }
+}
+verdict "flat session" [expr {$flat_checked > 0 && ![llength $flat_faults]}] \
+  "$flat_checked endpoint figures of $flat_file against sign-off's table, largest difference [format %.6f $flat_largest] ns, [llength $flat_faults] faults [lrange $flat_faults 0 3]"
 
 # ------------------------------------------------------------------------------
 # Model against sign-off, port by port
@@ -719,17 +797,13 @@ proc model_slack {direction port side} {
   return [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
 }
 
-# Integration notes, section 4: a model figure may not be more optimistic
-# than sign-off's beyond the six decimals that sign-off prints, nor more
-# pessimistic than the model's guard band and rounding allow
-set rounding  0.000010
-set pessimism_bound 0.000200
 
 say ""
 say "Model against sign-off, $mode mode at $corner_name ($rows sign-off rows)"
-say [format "%-17s %-5s %7s %-16s %10s %-16s %10s %9s %9s  %s" Group Side Ports "Sign-off worst" "" \
+say [format "%-17s %-5s %7s %-16s %10s %-16s %10s %9s %9s  %s" Group Side Ports "Reference worst" "" \
   "Model worst" "" "Optimism" "Pessimism" Verdict]
 set compared 0
+set from_flat 0
 set excluded {}
 set port_lines {}
 set model_worst_by_group {}
@@ -764,12 +838,20 @@ dict for {group definition} $groups {
     foreach port $ports {
       set model [model_slack $direction $port $side]
       set has_signoff [dict exists $signoff $side $port]
-      if {$model eq "" && !$has_signoff} continue
-      if {$model eq "" || !$has_signoff} {
-        lappend unmatched "$port ([expr {$model eq "" ? "no model path" : "model [format %.6f $model], not in sign-off's table"}])"
+      set has_flat [dict exists $flat $side $port]
+      if {$model eq "" && !$has_signoff && !$has_flat} continue
+      if {$model eq "" || (!$has_signoff && !$has_flat)} {
+        lappend unmatched "$port ([expr {$model eq "" ? "no model path" : "model [format %.6f $model], not in sign-off's table nor the flat session"}])"
         continue
       }
-      set figure [dict get $signoff $side $port]
+      if {$has_signoff} {
+        set figure [dict get $signoff $side $port]
+        set source sign-off
+      } else {
+        set figure [dict get $flat $side $port]
+        set source flat
+        incr from_flat
+      }
       incr pairs
       if {$signoff_worst eq "" || $figure < [lindex $signoff_worst 0]} {
         set signoff_worst [list $figure $port]
@@ -778,7 +860,7 @@ dict for {group definition} $groups {
         set model_worst [list $model $port]
       }
       set difference [expr {$model - $figure}]
-      lappend port_lines [format "     %-17s %-5s %-16s %10.6f %10.6f %+10.6f" $group $side $port $figure $model $difference]
+      lappend port_lines [format "     %-17s %-5s %-16s %10.6f %10.6f %+10.6f %s" $group $side $port $figure $model $difference $source]
       if {$difference > $optimism} {
         set optimism $difference
         set worst_port $port
@@ -833,10 +915,11 @@ foreach {group side worst} $model_worst_by_group {
 }
 
 puts $report ""
-puts $report "Port by port (sign-off, model, model less sign-off)"
+puts $report "Port by port (reference, model, model less reference, reference's source)"
 foreach line $port_lines {
   puts $report $line
 }
-verdict "compared" [expr {$compared > 0}] "$compared port figures against sign-off; not compared: $excluded"
+verdict "compared" [expr {$compared > 0}] \
+  "$compared port figures, $from_flat of them from the flat session where sign-off's table has none; not compared: $excluded"
 
 finish

@@ -47,7 +47,7 @@ and the release check on its build folder at commit `c69cdc7`.
 | Coverage | 90 % | 100 % lines, 99.3 % branches | same | sign-off `coverage` |
 | DRC, LVS, antennas | clean | clean | clean | sign-off |
 | Static IR drop | 3 % | 0.051 % | 0.087 % | sign-off `ir` |
-| Timing models against sign-off | never optimistic | **fails**: `reg_req` hold has no sign-off figure; every other figure agrees (347 in func, 383 in shift, per corner) | passed | `make read-views` |
+| Timing models against sign-off | never optimistic | passed: 348 figures in func, 384 in shift, per corner, none optimistic (`reg_req` hold from the project's flat session) | passed | `make read-views` |
 
 ## Tools
 
@@ -86,10 +86,12 @@ The proofs of two surviving mutants run outside CI, in about 25 minutes:
 ## Status
 
 **Release 1.2** is run 016's layout with the files of commit `c69cdc7`.
-Sign-off's release check on it ended in SIGNOFF PASS with 31 checks. One
-project check is open and listed in `signoff/pending`: `make read-views`
-cannot compare the `reg_req` hold arc of the four timing models, because
-sign-off's endpoint table of run 016 holds no hold figure for that port.
+Sign-off's release check on it ended in SIGNOFF PASS with 31 checks. At
+`c69cdc7`, `make read-views` could not compare the `reg_req` hold arc of
+the four timing models, which sign-off's endpoint table does not hold; it
+now takes that figure from a flat timing session of its own on sign-off's
+layout, checked against sign-off's table (`doc/integration.rst`, section
+4.3), and passes on run 016's models.
 Against release 1.1, release 1.2 adds the write-buffer and tracker root
 gate, a clock tree rebuilt for power and a buffered, balanced `cfg_clk`
 tree, which lower the workload power from 18.37 to 14.32 mW and the clock
