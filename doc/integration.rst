@@ -686,7 +686,10 @@ column has flushed and every root gate is closed. The standard cells took
 
 Every figure that depends on the layout is that of run 016, unless the text
 names another run. Run 016 is one ``make signoff`` in a fresh clone of
-commit ``ed7f164``, and it builds release 1.2. Against release 1.1 it adds
+commit ``ed7f164``. Run 017, one ``make signoff`` in a fresh clone of
+commit ``2def918``, repeated its layout, stage reports and views byte for
+byte, and is the build of release 1.2, so run 016's figures are release
+1.2's. Against release 1.1 it adds
 the root gate of the write buffer and the input tracker, rebuilds the clock
 tree for power, and gives ``cfg_clk`` a port buffer and a tree balanced from
 its port down (section 3).
@@ -709,6 +712,11 @@ buffers of 0.98% of the cell area. ``make read-views`` refused its three bad
 inputs and passed on all four timing models, every figure within its bounds,
 with the hold figure of ``reg_req``, which sign-off's endpoint table does not
 hold, taken from the flat session (section 4.3).
+
+Run 017's one ``make signoff`` ended in SIGNOFF PASS with 29 checks passed,
+``rebuilt`` among them, and every project script after it passed; the
+release check on its build folder ended in SIGNOFF PASS with 30 checks
+passed.
 
 Release 1.1 (run 013) had the same outline, pins and power grid, with a
 clock tree of sg13g2_buf_16 in which the write buffer and the tracker had

@@ -74,6 +74,12 @@ slow corner for setup and the fast corner for hold, in the functional mode.
    016   ed7f164  detail route  +0.088    0.000         +0.002      —         0      805,907      ``016_release_1_2.rst``
    016   ed7f164  ECO, final    +0.086    0.000         +0.051      —         0      806,807      ``016_release_1_2.rst``
    016   ed7f164  sign-off      +0.086    0.000         +0.051      —         0      806,993      ``016_release_1_2.rst``
+   017   2def918  placement     +0.052    0.000         −0.123      —         —      711,461      ``017_release_1_2.rst``
+   017   2def918  clock tree    +0.207    0.000         +0.070      —         —      751,408      ``017_release_1_2.rst``
+   017   2def918  global route  +0.073    0.000         +0.050      0         —      805,907      ``017_release_1_2.rst``
+   017   2def918  detail route  +0.088    0.000         +0.002      —         0      805,907      ``017_release_1_2.rst``
+   017   2def918  ECO, final    +0.086    0.000         +0.051      —         0      806,807      ``017_release_1_2.rst``
+   017   2def918  sign-off      +0.086    0.000         +0.051      —         0      806,993      ``017_release_1_2.rst``
    ====  =======  ============  ========  ============  ==========  ========  =====  ===========  =================================
 
 Area is the standard-cell area without the macros. Run 002's first row is
@@ -98,3 +104,5 @@ empty build folder, and its repeat on a new machine gave the same views and
 sign-off figures. Run 016 is release 1.2: run 015's flow with a port buffer,
 balancing and repeater pads for ``cfg_clk``. From run 015 on, the
 detailed-route row is the extraction that the functional ECO round reads.
+Run 017 is release 1.2 from one clean ``make signoff`` at ``2def918``,
+whose flow is run 016's: its stage reports equal run 016's byte for byte.

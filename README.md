@@ -11,18 +11,19 @@ a 50 MHz configuration port.
 
 <img src="runs/layout_floorplan.png" alt="Floorplan of the final layout" width="720">
 
-Release 1.2's layout (run 016): the frame-store SRAM strips on the north and
+Release 1.2's layout (runs 016 and 017): the frame-store SRAM strips on the north and
 south edges, the turned table SRAMs at two corners, the standard-cell rows
 between them, the TopMetal1 supply stripes, and the signal pins on the west
 and east edges.
 
 ## Targets and results
 
-The figures come from run 016 (`runs/016_release_1_2.rst`), one `make
-signoff THREADS=10 SIGNOFF_CORES=8` in a fresh clone of commit `ed7f164`,
-and the release check on its build folder at commit `c69cdc7`.
+The figures come from run 017 (`runs/017_release_1_2.rst`), one `make
+signoff THREADS=10 SIGNOFF_CORES=8` in a fresh clone of commit `2def918`,
+and the release check on its build folder. Run 017 repeated run 016's
+layout (`ed7f164`) byte for byte at every stage and in every view.
 
-| Target | Limit | Release 1.2 (run 016) | Release 1.1 (run 013) | Source |
+| Target | Limit | Release 1.2 (run 017) | Release 1.1 (run 013) | Source |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 31 checks | PASS, 31 checks | `signoff run --release` |
 | Column throughput | at most 385 cycles | 384 | 384 | bench, `column_cycles` |
@@ -85,25 +86,25 @@ The proofs of two surviving mutants run outside CI, in about 25 minutes:
 
 ## Status
 
-**Release 1.2** is run 016's layout with the files of commit `c69cdc7`.
-Sign-off's release check on it ended in SIGNOFF PASS with 31 checks. At
-`c69cdc7`, `make read-views` could not compare the `reg_req` hold arc of
-the four timing models, which sign-off's endpoint table does not hold; it
-now takes that figure from a flat timing session of its own on sign-off's
-layout, checked against sign-off's table (`doc/integration.rst`, section
-4.3), and passes on run 016's models.
-Against release 1.1, release 1.2 adds the write-buffer and tracker root
-gate, a clock tree rebuilt for power and a buffered, balanced `cfg_clk`
-tree, which lower the workload power from 18.37 to 14.32 mW and the clock
-skew from 0.538 to 0.273 ns.
+**Release 1.2** is commit `2def918`: one `make signoff` from a clean
+checkout of it (run 017) ended in SIGNOFF PASS with every project script
+passing and refusing its bad input, `make read-views` included, and
+`signoff run --release` on that layout ended in SIGNOFF PASS. The views
+and `runs/signoff.csv` are that run's. Against release 1.1 it adds the
+write-buffer and tracker root gate, a clock tree rebuilt for power and a
+buffered, balanced `cfg_clk` tree, which lower the workload power from
+18.37 to 14.32 mW and the clock skew from 0.538 to 0.273 ns. The one
+timing-model arc that sign-off's endpoint table does not hold (`reg_req`
+hold) is compared against a flat timing session of the project's own,
+checked against that table (`doc/integration.rst`, section 4.3).
 
 Release 1.1 is run 013's layout with the files of commit `b1457da`, and
 release 1.0 run 011's with those of `b7895e0`.
 
-Other open items: two surviving mutants rest on reasoning only (98 changes
+Open items: two surviving mutants rest on reasoning only (98 changes
 `out_data` only while `out_valid` is low, and 103 is argued unreachable),
 while 18 and 108 are proved equivalent by `make prove-survivors` (108 given
 the minimum configuration reset of specification section 5.3). The SoC must
 keep the timing models' margins and note sign-off's port-budget reference
 (`doc/integration.rst`, section 9). The figures above come from commit
-`c69cdc7`.
+`2def918`.
