@@ -122,6 +122,14 @@ call had run them and passed.
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS cuillin_ical: 30 passed; not applicable: lock, frozen, levels, faults
 
+The same check was run again from the project's folder at commit
+``348b669`` (this record's first version), where the lock applies, from
+05:34 to 06:04:
+
+.. code-block:: text
+
+   SIGNOFF PASS cuillin_ical: 31 passed; not applicable: frozen, levels, faults
+
 Open and unchecked
 ==================
 

@@ -89,7 +89,8 @@ The proofs of two surviving mutants run outside CI, in about 25 minutes:
 **Release 1.2** is commit `2def918`: one `make signoff` from a clean
 checkout of it (run 017) ended in SIGNOFF PASS with every project script
 passing and refusing its bad input, `make read-views` included, and
-`signoff run --release` on that layout ended in SIGNOFF PASS. The views
+`signoff run --release` on that layout ended in SIGNOFF PASS (31 checks,
+from the project's folder at `348b669`). The views
 and `runs/signoff.csv` are that run's. Against release 1.1 it adds the
 write-buffer and tracker root gate, a clock tree rebuilt for power and a
 buffered, balanced `cfg_clk` tree, which lower the workload power from
