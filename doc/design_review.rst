@@ -110,8 +110,9 @@ resets, the root gates in shift mode and the ``cfg_clk`` alignment.
    K4    Padding every early subtree to the target       moderate  SRAM clock pins are tapped early and padded     sign-off hold at both corners;
          would remove the SRAM clock lead of finding               to lead their launch registers by 0.30 ns at    hold-buffer area script;
          R6, and hold at the SRAM inputs fails by up to            slow; hold repair covers the rest. Section 8.3  ``reports/sram_clock_taps.rpt``
-         0.71 ns at slow.                                          states the lead and the free clock of the
-                                                                   SRAMs.
+         0.71 ns at slow.                                          states the lead, and that the frame banks are
+                                                                   on the free clock and the table SRAMs below
+                                                                   the table gate.
    K5    Balanced at slow only, the sg13g2_buf_2 pads    moderate  Hold is repaired at both corners; the fast      sign-off hold at fast;
          scale to 0.42 at fast against about 0.5 for               skew and the hold cells it costs are recorded.  ``make measure-clock`` at fast;
          the rest of the tree, so a padded branch leads                                                            hold-buffer area script

@@ -101,47 +101,64 @@ keeps all four stable until ``reg_ack`` rises. The block raises ``reg_ack``
 once the access has completed; for a read, ``reg_rdata`` is valid while
 ``reg_ack`` is high. The host then lowers ``reg_req``, and the block lowers
 ``reg_ack``. The host may raise ``reg_req`` again only once ``reg_ack`` is
-low. An access takes about six ``cfg_clk`` cycles, and longer while the core
-is in reset or scrubbing.
+low.
+
+Outside a core reset and the scrub, ``reg_ack`` rises at the latest at the
+fourth ``cfg_clk`` edge after the twelfth ``clk`` edge after the ``cfg_clk``
+edge that takes the request, so within eight ``cfg_clk`` cycles at the rated
+frequencies. The ``clk`` edges are two synchronizer stages, the start of the
+access, the access itself (one edge for a register, six for a table, one more
+where a table SRAM access waits for a pipeline read) and the core's
+acknowledge; the ``cfg_clk`` edges are two synchronizer stages and
+``reg_ack``; each synchronizer may add one edge. The edge that takes the
+request is the first that samples ``reg_req`` high once the previous
+acknowledge has cleared, which it has by the fourth ``cfg_clk`` edge after the
+fourth ``clk`` edge after the previous ``reg_ack`` rose; at the rated
+frequencies this delays a host that drives ``reg_req`` from ``cfg_clk`` by at
+most one ``cfg_clk`` cycle. An access takes longer while the core is in reset
+or scrubbing.
 
 4.2 Register map
 ----------------
 
 Addresses are word addresses. An unmapped address reads as zero and ignores
-writes. Counters are 16 bits, saturate at 65,535, are cleared by a core reset
-and are cleared by a write of any value.
+writes. Bits outside a register's fields read as zero and ignore writes.
+Counters are 16 bits, saturate at 65,535, are cleared by a core reset and are
+cleared by a write of any value.
 
 .. table:: Registers
 
-   ===========  ================  ======  ================  ==============================================
-   Address      Name              Access  Reset             Content
-   ===========  ================  ======  ================  ==============================================
-   0x000        ID                RO      0x1CA1_0001       [3:0] REACH
-   0x001        PAGE              RW      0                 write [0] = 1 requests a swap; read [0] swap
-                                                            pending, [1] active page
-   0x002        XTALK_WINDOW      RW      0x0010            [15:0] crosstalk range window
-   0x003        BLOOM_WINDOW      RW      0x0010            [15:0] blooming range window
-   0x004        FLUSH_TIME        RW      0x01000           [19:0] quiet cycles before a flush (at least 420
-                                                            take effect)
-   0x005        OUT_EXPONENT      RW      0x20              [5:0] E of the reflectivity scale 2^−E
-   0x006        STATUS            RO                        [0] scrub, [1] flush, [2] pass, [3] column open
-   0x010        COLUMNS           RC                        accepted column starts
-   0x011        BEATS_STORED      RC                        beats written to the frame store
-   0x012        BEATS_OUT         RC                        output beats
-   0x013        DROP_PROTOCOL     RC                        beats dropped by the order checks
-   0x014        DROP_OVERFLOW     RC                        beats dropped on a full write buffer
-   0x015        DROP_RESET        RC                        beats dropped during the scrub
-   0x016        EARLY_COLUMNS     RC                        early column starts
-   0x017        FLUSHES           RC                        flushes started
-   0x018        WBUF_PEAK         RO                        [4:0] peak write-buffer occupancy since reset
-   0x100-0x13F  PULSE_WIDTH       RW      0x800             [11:0] Q1.11 correction; address [5] page,
-                                                            [4:0] width div 8
-   0x200-0x2FF  GAIN              RW      none              [15:0] gain Q4.12, [31:16] signed range offset;
-                                                            address [7] page, [6:0] channel
-   0x400-0x5FF  KERNEL            RW      none              address [8] page, [7:1] channel, [0] half;
-                                                            half 0: [11:0] K0, [23:12] K1;
-                                                            half 1: [11:0] K2, [23:12] K3
-   ===========  ================  ======  ================  ==============================================
+   ===========  ================  ======  ======================  ==============================================
+   Address      Name              Access  Reset                   Content
+   ===========  ================  ======  ======================  ==============================================
+   0x000        ID                RO      0x1CA1_0000 + REACH     [3:0] REACH (0x1CA1_0001 at REACH 1)
+   0x001        PAGE              RW      0                       write [0] = 1 requests a swap; read [0] swap
+                                                                  pending, [1] active page
+   0x002        XTALK_WINDOW      RW      0x0010                  [15:0] crosstalk range window
+   0x003        BLOOM_WINDOW      RW      0x0010                  [15:0] blooming range window
+   0x004        FLUSH_TIME        RW      0x01000                 [19:0] quiet cycles before a flush (at least 420
+                                                                  take effect)
+   0x005        OUT_EXPONENT      RW      0x20                    [5:0] E of the reflectivity scale 2^−E
+   0x006        STATUS            RO                              [0] scrub, [1] flush, [2] a pass runs,
+                                                                  including one triggered by a virtual column,
+                                                                  [3] column open
+   0x010        COLUMNS           RC                              accepted column starts
+   0x011        BEATS_STORED      RC                              beats written to the frame store
+   0x012        BEATS_OUT         RC                              output beats
+   0x013        DROP_PROTOCOL     RC                              beats dropped by the order checks
+   0x014        DROP_OVERFLOW     RC                              beats dropped on a full write buffer
+   0x015        DROP_RESET        RC                              beats dropped during the scrub
+   0x016        EARLY_COLUMNS     RC                              early column starts
+   0x017        FLUSHES           RC                              flushes started
+   0x018        WBUF_PEAK         RO                              [4:0] peak write-buffer occupancy since reset
+   0x100-0x13F  PULSE_WIDTH       RW      0x800                   [11:0] Q1.11 correction; address [5] page,
+                                                                  [4:0] width div 8
+   0x200-0x2FF  GAIN              RW      none                    [15:0] gain Q4.12, [31:16] signed range offset;
+                                                                  address [7] page, [6:0] channel
+   0x400-0x5FF  KERNEL            RW      none                    address [8] page, [7:1] channel, [0] half;
+                                                                  half 0: [11:0] K0, [23:12] K1;
+                                                                  half 1: [11:0] K2, [23:12] K3
+   ===========  ================  ======  ======================  ==============================================
 
 RO is read-only, RW read and write, RC a counter that a write clears. The
 configuration registers and the pulse-width table are reset by the
@@ -176,12 +193,16 @@ below.
    access while the core is in reset or scrubbing  waits unacknowledged until the scrub ends
    access in the first cycle after the core reset  as above: completes after the scrub
    ends
-   core reset during an access                     the access is made again after the scrub, and
+   core reset during an access                     an access that the core had completed is
+                                                   acknowledged without waiting; one still under
+                                                   way is made again after the scrub, and
                                                    acknowledged once complete
    configuration reset during an access            the access is abandoned, ``reg_ack`` stays low;
                                                    a table write already started may complete
    access in the first cycle after the             completes normally
    configuration reset ends
+   ``reg_req`` high through a configuration reset  taken as a new access after the release,
+                                                   completes normally
    input beat while the core is in reset           ignored, not counted
    input beat in the first two cycles after the    ignored, not counted
    core reset ends

@@ -212,9 +212,10 @@ higher channel and echo 0. A no-return column-start beat opens the column and
 stores nothing, so the next beat of that column (if any) must have echo 0.
 
 An early column-start beat is dropped and closes the open column, so every
-beat up to the next accepted column start is dropped as well. The open column
-stays closed after a flush starts, and beats without column start are then
-dropped until a new column starts.
+beat up to the next accepted column start is dropped as well. A column start
+dropped for its echo leaves the open column as it was. The open column stays
+closed after a flush starts, and beats without column start are then dropped
+until a new column starts.
 
 3.2 Column sequence and processing trigger
 ------------------------------------------
@@ -341,19 +342,22 @@ returns and takes a sequence number like a real one.
    V3 = n + 3  t + 780                column n + 1, empty (invalidates n)
    ==========  =====================  ==========================================
 
-The timeout edge is the edge at which the quiet count reaches the effective
-flush time, max(FLUSH_TIME, 420), counted from the edge of the last beat. The
-flush ends at t + 1170, and every slot is then invalid. The virtual columns
-are spaced by the pass length, so these edges follow REACH.
+With only column n held, V1 triggers no pass.
 
-A real column that starts during a flush takes the place of the newest
-virtual column, which has stored nothing, and the flush stops. Its writes go
-to the group that the running pass leaves free, exactly as for a column k + 2
-in normal operation. A real column that replaces V1 is never a neighbor of
-column n: the pass of n treats its k + 1 as empty, and the pass of the new
-column treats its k − 1 as empty. A real column that replaces V2 or V3 has a
-virtual column as its k − 1, which is empty. A column that starts after the
-flush has ended starts afresh, with an empty k − 1.
+The timeout edge is the edge at which the quiet count reaches or exceeds the
+effective flush time, max(FLUSH_TIME, 420), counted from the edge of the last
+beat. The flush ends at t + 1170, and every slot is then invalid. The virtual
+columns are spaced by the pass length, so these edges follow REACH.
+
+A real column that starts during a flush takes the place of the newest virtual
+column, which has stored nothing, and the flush stops. A real column start on
+the edge at which V2 or V3 is due is that virtual column, and triggers its
+pass. Its writes go to the group that the running pass leaves free, exactly as
+for a column k + 2 in normal operation. A real column that replaces V1 is
+never a neighbor of column n: the pass of n treats its k + 1 as empty, and the
+pass of the new column treats its k − 1 as empty. A real column that replaces
+V2 or V3 has a virtual column as its k − 1, which is empty. A column that
+starts after the flush has ended starts afresh, with an empty k − 1.
 
 5. Clocks, resets and modes
 ===========================
@@ -361,15 +365,16 @@ flush has ended starts afresh, with an empty k − 1.
 5.1 Clocks
 ----------
 
-The two clocks are asynchronous. All registers, counters and tables are in
-the ``clk`` domain. The register port's handshake crosses once each way
-through two-stage synchronizers. Clock gates (sg13g2_slgcp_1) sit near the
-root: one for the gather, lanes, reduction and recalibration, one for the
-write buffer and input tracker, one for the table logic, and register-level
-gates below them. Every gate, root and register-level, has its test enable
-on ``scan_en`` (the scan step connects the register-level gates), so every
-register shifts in scan mode. The configuration registers, the counters and
-the register port's core half are on the free clock.
+The two clocks are asynchronous, and may run at any ratio, each at most its
+rated frequency. All registers, counters and tables are in the ``clk`` domain.
+The register port's handshake crosses once each way through two-stage
+synchronizers. Clock gates (sg13g2_slgcp_1) sit near the root: one for the
+gather, lanes, reduction and recalibration, one for the write buffer and input
+tracker, one for the table logic, and register-level gates below them. Every
+gate, root and register-level, has its test enable on ``scan_en`` (the scan
+step connects the register-level gates), so every register shifts in scan
+mode. The configuration registers, the counters and the register port's core
+half are on the free clock.
 
 The pipeline gate passes every edge from n + 1 to n + 403 at REACH 1, where
 the processing trigger is taken at edge n, whatever the returns of the pass.
@@ -417,9 +422,9 @@ edge a is not sent. The kernel and gain SRAMs keep their contents. The
 configuration registers and the pulse-width table are reset only by the
 configuration reset. The register port stays in its handshake. An access
 that arrives while the core is in reset or scrubbing waits, unacknowledged,
-until the scrub ends. An access that the core had started when the reset came
-is started again after the scrub, and acknowledged only once it has
-completed.
+until the scrub ends. An access that the core had completed is acknowledged
+without waiting. One still under way is started again after the scrub and
+acknowledged once complete.
 
 5.3 Configuration reset
 -----------------------
@@ -609,17 +614,18 @@ mean at the slow corner and pads ahead of each gate whose mean is earlier
 than the latest branch mean by more than half a pad
 (``reports/6_3_eco_alignment.rpt``).
 
-The SRAM clock pins are on the free clock. Each is tapped early in the tree
-and padded with the registers, to lead the registers that launch its inputs
-by 0.30 ns at the slow corner, and hold repair adds what the SRAM inputs
-need beyond that at both corners (review findings R6 and K4). The
-``cfg_clk`` tree is short. It is balanced from its port down in the same
-way, to its own latest register less the tolerance. Then pad buffers are
-placed beside its port, ahead of the port buffer, until the mean arrival of
-its registers meets that of ``clk``, because the shift mode times the two
-clocks in phase (section 5.4). In the functional mode the two clocks are
-asynchronous and each port budget counts from its own clock's mean arrival,
-so this latency costs no path.
+The frame banks' clock pins are on the free clock, and the table SRAMs' below
+the table gate (``u_tables.u_clock_gate``). Each is tapped early in the tree
+and padded with the registers, to lead the registers that launch its inputs by
+0.30 ns at the slow corner, and hold repair adds what the SRAM inputs need
+beyond that at both corners (review findings R6 and K4). The ``cfg_clk`` tree
+is short. It is balanced from its port down in the same way, to its own latest
+register less the tolerance. Then pad buffers are placed beside its port,
+ahead of the port buffer, until the mean arrival of its registers meets that
+of ``clk``, because the shift mode times the two clocks in phase (section
+5.4). In the functional mode the two clocks are asynchronous and each port
+budget counts from its own clock's mean arrival, so this latency costs no
+path.
 
 A root gate's enable comes from registers at the end of the tree, and its
 clock pin lies a branch above them. After balancing, the root gates' clock
