@@ -115,8 +115,12 @@ request is the first that samples ``reg_req`` high once the previous
 acknowledge has cleared, which it has by the fourth ``cfg_clk`` edge after the
 fourth ``clk`` edge after the previous ``reg_ack`` rose; at the rated
 frequencies this delays a host that drives ``reg_req`` from ``cfg_clk`` by at
-most one ``cfg_clk`` cycle. An access takes longer while the core is in reset
-or scrubbing.
+most one ``cfg_clk`` cycle. After a configuration reset, the edge that takes
+the request is the third ``cfg_clk`` edge after the release at the earliest,
+and the ``clk`` edges are counted from the second ``clk`` edge after the
+release where that is later; each of these reset synchronizers may add one
+edge as well. An access takes longer while the core is in reset or
+scrubbing.
 
 4.2 Register map
 ----------------
