@@ -86,14 +86,14 @@ $(BUILD)/5_cts.odb: $(call in,flow/cts.tcl flow/shift_hold.tcl flow/report.tcl $
 	SHIFT_IN=$(BUILD)/5_2_cts_func.odb SHIFT_OUT=$@ SHIFT_TAG=5_cts \
 	  $(OPENROAD) -log $(LOGS)/5_cts_shift.log flow/shift_hold.tcl
 
-$(BUILD)/6_1_global_route.odb: $(call in,flow/global_route.tcl flow/report.tcl $(FLOW_COMMON) constraints/func.sdc) $(BUILD)/5_cts.odb
+$(BUILD)/6_1_global_route.odb: $(call in,flow/global_route.tcl flow/macro_diodes.tcl flow/report.tcl $(FLOW_COMMON) constraints/func.sdc) $(BUILD)/5_cts.odb
 	$(OPENROAD) -log $(LOGS)/6_1_global_route.log flow/global_route.tcl
 
 $(BUILD)/6_2_route.odb: $(call in,flow/detail_route.tcl flow/route_common.tcl $(FLOW_COMMON)) $(BUILD)/6_1_global_route.odb
 	$(OPENROAD) -log $(LOGS)/6_2_route.log flow/detail_route.tcl
 
 # Timing repair on the routed database: a functional round, then shift hold
-ECO_SCRIPTS := flow/eco.tcl flow/extract.tcl flow/extract_stage.tcl flow/route_common.tcl flow/report.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/macro_diodes.tcl flow/extract.tcl flow/extract_stage.tcl flow/route_common.tcl flow/report.tcl
 
 $(BUILD)/6_3_eco.odb: $(call in,$(ECO_SCRIPTS) $(FLOW_COMMON) $(SDC_FILES)) $(BUILD)/6_2_route.odb
 	EXTRACT_IN=$(BUILD)/6_2_route.odb EXTRACT_PREFIX=$(BUILD)/6_3_eco_input \
@@ -192,11 +192,12 @@ test-model:
 	python3 model/test_model.py
 
 # The committed cases must be what the generator and model give today. The
-# layout cases (*.def) and the cut report (*.rpt) are not the generator's.
+# layout cases (*.def, *.gds) and the cut report (*.rpt) are not the generator's;
+# the antenna case is tests/gen_antenna_case.py's (measure-antennas-case).
 test-cases:
 	rm -rf build/cases
 	python3 tests/gen_cases.py --folder build/cases
-	diff -r -q build/cases tests/cases --exclude='*.def' --exclude='*.rpt'
+	diff -r -q build/cases tests/cases --exclude='*.def' --exclude='*.rpt' --exclude='*.gds'
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
@@ -225,9 +226,13 @@ check: test place check-floorplan check-floorplan-case early
 # seen to fail on its bad input, and the sign-off run with its record
 SIGNOFF_MEASURE := FANOUT_DB=$(BUILD)/6_final.odb SCAN_DB=$(BUILD)/6_final.odb
 
+# The layout antenna check takes over half an hour on one core, so it runs
+# beside the sign-off run, and the target fails if either does.
 signoff: $(BUILD)/6_final.gds $(BUILD)/views/$(DESIGN).lef
-	$(MAKE) $(SIGNOFF_MEASURE) measure measure-cases
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)
+	$(MAKE) $(SIGNOFF_MEASURE) measure measure-cases measure-antennas-case
+	$(MAKE) measure-antennas > $(ANTENNA)/measure.log 2>&1 & antennas=$$!; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT); status=$$?; \
+	  wait $$antennas || { cat $(ANTENNA)/measure.log; exit 1; }; tail -n 2 $(ANTENNA)/measure.log; exit $$status
 	$(MAKE) $(SIGNOFF_MEASURE) measure-clock-power measure-clock-power-case
 	$(MAKE) read-views read-views-case read-views-derate-case read-views-flat-case table-linearity
 
@@ -343,6 +348,36 @@ measure-scan-case: $(BUILD)/3_floorplan.odb $(BUILD)/4_place.odb
 	  --chains $(BUILD)/reports/scan_chains.rpt --out build/scripts/scan_case \
 	  > $(MEASURE_LOGS)/scan_shift_case.log
 	grep -q "^FAIL scan shift: 0 of 8 chains" $(MEASURE_LOGS)/scan_shift_case.log
+
+# Antenna ratios of the final GDS with the SRAMs' layout in it, by the kit's
+# deck changed to count a diode or driver only from the layer that joins it
+# (scripts/strict_antenna_deck.sh). check_antennas, which sign-off runs, sees
+# no metal or gate inside an SRAM. The bad input is one gate on a 100 um
+# Metal3 wire, written by tests/gen_antenna_case.py.
+ANTENNA         := build/antenna
+ANTENNA_THREADS := 4
+ANTENNA_RUN      = klayout -b -r $(ANTENNA)/strict.drc -rd threads=$(ANTENNA_THREADS)
+
+.PHONY: measure-antennas measure-antennas-case
+
+$(ANTENNA)/strict.drc: scripts/strict_antenna_deck.sh
+	@mkdir -p $(ANTENNA)
+	sh scripts/strict_antenna_deck.sh > $@
+
+measure-antennas: $(BUILD)/6_final.gds $(ANTENNA)/strict.drc
+	$(ANTENNA_RUN) -rd input=$(abspath $(BUILD))/6_final.gds -rd topcell=$(DESIGN) \
+	  -rd report=$(abspath $(ANTENNA))/final.lyrdb > $(ANTENNA)/final.log 2>&1
+	python3 scripts/antenna_layout.py --lyrdb $(ANTENNA)/final.lyrdb --log $(ANTENNA)/final.log \
+	  --out $(ANTENNA)/final.rpt
+
+measure-antennas-case: $(ANTENNA)/strict.drc
+	python3 tests/gen_antenna_case.py --out $(ANTENNA)/case.gds
+	cmp $(ANTENNA)/case.gds tests/cases/antenna_long_metal3.gds
+	$(ANTENNA_RUN) -rd input=$(abspath tests/cases/antenna_long_metal3.gds) -rd topcell=antenna_long_metal3 \
+	  -rd report=$(abspath $(ANTENNA))/case.lyrdb > $(ANTENNA)/case.log 2>&1
+	! python3 scripts/antenna_layout.py --lyrdb $(ANTENNA)/case.lyrdb --log $(ANTENNA)/case.log \
+	  > $(ANTENNA)/case_check.log
+	grep -q "^FAIL antennas: 1 gates at or over the metal ratio of 200: 1 over 220" $(ANTENNA)/case_check.log
 
 # Register clock arrival and skew by root-gate branch, each corner in a
 # session of its own

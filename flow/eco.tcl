@@ -151,6 +151,12 @@ if {$mode eq "func"} {
 }
 repair_timing -hold -hold_margin 0.05 -verbose
 
+# A repair that splits a net into or out of an SRAM leaves a gate without
+# its diode; the missing ones are added here and legalized with the other
+# new cells below (macro_diodes.tcl)
+source flow/macro_diodes.tcl
+macro_diodes::add
+
 # No slew repair follows the hold buffers: on the routed database it could
 # not rebuild a routed net's tree (RSZ-0074), in the shift round of run 008
 # and in the functional round of run 010, and where it ran it changed
@@ -197,6 +203,7 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: [dict size $touched] nets to route again"
+macro_diodes::report $reports/${tag}_macro_diodes.rpt
 global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 
 # ------------------------------------------------------------------------------

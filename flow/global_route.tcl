@@ -59,6 +59,15 @@ global_route -end_incremental -congestion_report_file $reports/6_1_congestion_re
 # Antennas
 # ------------------------------------------------------------------------------
 
+# A diode at each SRAM input and at each gate that an SRAM drives, once the
+# repairs above have settled those nets (macro_diodes.tcl)
+source flow/macro_diodes.tcl
+global_route -start_incremental
+macro_diodes::add
+macro_diodes::legalize
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_macro_diodes.rpt
+macro_diodes::report $reports/6_1_macro_diodes.rpt
+
 set diode sg13g2_antennanp
 repair_antennas $diode -iterations 5 -ratio_margin 20
 
