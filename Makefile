@@ -220,7 +220,7 @@ test-idle-gate:
 early: $(BUILD)/4_gate.ok
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb --out build/signoff/early
 
-check: test place check-floorplan check-floorplan-case early
+check: test place check-floorplan check-floorplan-case early measure-antennas-case
 
 # The whole build to GDS, the project's scripts on the final layout, each
 # seen to fail on its bad input, and the sign-off run with its record
