@@ -15,9 +15,13 @@ read_slow_liberty
 # ------------------------------------------------------------------------------
 
 # A buffer or inverter passes its loads on; every other input pin and every
-# output port counts once
+# output port counts once. An antenna diode (the flow puts one beside each
+# SRAM input) drives nothing and is no load of the flop's logic: it is
+# counted apart, and its capacitance is in sign-off's slew and capacitance
+# checks. Returns the loads and the diodes.
 proc tree_loads {net} {
   set count 0
+  set diodes 0
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT"} {
       incr count
@@ -26,17 +30,23 @@ proc tree_loads {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
+      incr diodes
+      continue
+    }
     if {[master_kind $master] eq "other"} {
       incr count
       continue
     }
     foreach output [[$iterm getInst] getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        incr count [tree_loads [$output getNet]]
+        lassign [tree_loads [$output getNet]] loads below
+        incr count $loads
+        incr diodes $below
       }
     }
   }
-  return $count
+  return [list $count $diodes]
 }
 
 # ------------------------------------------------------------------------------
@@ -48,8 +58,9 @@ foreach cell [all_registers -cells -edge_triggered] {
   set inst [sta::sta_to_db_inst $cell]
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    lappend results [list [tree_loads [$iterm getNet]] \
-      "[$inst getName]/[[$iterm getMTerm] getName]" [[$inst getMaster] getName]]
+    lassign [tree_loads [$iterm getNet]] loads diodes
+    lappend results [list $loads "[$inst getName]/[[$iterm getMTerm] getName]" \
+      [[$inst getMaster] getName] $diodes]
   }
 }
 
@@ -66,11 +77,23 @@ foreach result $results {
   }
 }
 
-puts [format "%6s  %-20s  %s" loads cell "flop output"]
+puts [format "%6s  %6s  %-20s  %s" loads diodes cell "flop output"]
 foreach result [lrange $results 0 [expr {$shown - 1}]] {
-  lassign $result loads pin master
-  puts [format "%6d  %-20s  %s" $loads $master $pin]
+  lassign $result loads pin master diodes
+  puts [format "%6d  %6d  %-20s  %s" $loads $diodes $master $pin]
 }
+# The same outputs with the diodes counted as loads, for the record
+set with_diodes [lsort -integer -decreasing -index 0 [lmap result $results {
+  list [expr {[lindex $result 0] + [lindex $result 3]}] [lindex $result 1]
+}]]
+set over_with_diodes 0
+foreach result $with_diodes {
+  if {[lindex $result 0] > $limit} {
+    incr over_with_diodes
+  }
+}
+puts "note: counting antenna diodes as loads, the worst output has [lindex $with_diodes 0 0]\
+  ([lindex $with_diodes 0 1]) and $over_with_diodes outputs are over $limit"
 
 set worst [lindex $results 0 0]
 set verdict [expr {$worst <= $limit ? "PASS" : "FAIL"}]
