@@ -100,6 +100,38 @@ carries one obstruction that covers the whole die, from (0, 0) to
 signal pins lie at the die edge inside the Metal3 obstruction and are
 reached from outside the outline.
 
+1.4 Antennas
+------------
+
+The kit's antenna rule holds the metal joined to a gate, summed up the
+layers, to 200 times the gate's area while no diffusion protects it. Each
+SRAM input that a cell drives has an antenna diode (sg13g2_antennanp) just
+outside the SRAM's halo across the pin's edge, and each cell input that an
+SRAM output drives has one beside it, since ``check_antennas`` counts the
+routed metal only: the SRAM views give each input's own wire up to 72 times
+its gate area (``A_ADDR[3]``, 36% of the limit), and the output drivers'
+own wire is left out as well. Inputs tied by a tie cell have none; a tie net joins up to eight SRAM
+gates. In run 018 the flow placed 452 diodes at SRAM inputs and 290 at
+their loads at global routing, and the first ECO round added 8 at SRAM
+inputs whose nets its repair had split. Most lie within 20 µm of their
+pin; where the rows in front of a pin are full or absent (the kernel SRAM's
+pins that face the channel under bank 3), the diode lies at the nearest free
+site, up to 164 µm away.
+
+``make measure-antennas`` runs the kit's antenna deck on the final GDS, with
+the SRAMs' layout in it, changed to count a diode or driver only from the
+layer that joins it. On run 018's GDS it reported no gate. A probe with the
+metal limit set to 60 (a run-time edit of that deck, not one of the
+project's checks) reported 2,025 gates at or over 60. The highest ratio
+inside an SRAM was 106.6 (kernel SRAM) and the highest of all 196.7, at the
+hold buffer behind the input port ``reg_wdata[8]``, whose net holds only the
+pin and the wire to that buffer.
+
+The block puts no diode at its input ports: the wire that the SoC joins to
+an input pin adds to that gate's ratio until the SoC's driver joins it, so
+the SoC protects each input pin's net, by a diode beside the pin or a driver
+joined from the pin's layer.
+
 2. Static IR drop
 =================
 

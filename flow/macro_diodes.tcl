@@ -4,8 +4,8 @@
 
 # check_antennas counts the routed metal of a net, not the metal inside an
 # SRAM: the views give each SRAM input's own wire as ANTENNAPARTIALMETALAREA,
-# up to 41 % of the cumulative limit of 200, and the output drivers' own wire
-# as well. A net into or out of an SRAM can so pass check_antennas and break
+# up to 72 times its gate area (A_ADDR[3], 36 % of the cumulative limit of
+# 200), and the output drivers' own wire as well. A net into or out of an SRAM can so pass check_antennas and break
 # the kit's rule in the layout. A driver or diode protects a gate only from
 # the metal layer that joins it, so each such gate gets a diode of its own
 # beside it, where the router joins it on the lowest layers:
