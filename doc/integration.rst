@@ -19,7 +19,7 @@ the counters. The core clock ``clk`` runs at 137.5 MHz (7.27 ns at the slow
 corner, 1.08 V, 125 C). The block is handed over as GDS, an abstract LEF,
 Liberty timing models of both modes at the slow and fast corners, the
 scan-inserted netlist, its parasitics and its constraints, all built by
-``make views`` from the final layout of run 016, which is release 1.2
+``make views`` from the final layout of run 018, which is release 1.3
 (section 9).
 
 1.1 Outline
@@ -47,7 +47,8 @@ the east edge. The floorplan confines the west pins to the stretch between
 the south SRAM strip and the kernel SRAM, 132.56 to 451.92 µm from the south
 edge of the die, and the east pins to the stretch between the gain SRAM and
 the north SRAM strip, 430.42 to 929.62 µm. Within these spans the pins sit in
-the order of the table at a pitch of 0.84 µm. In the abstract of run 016
+the order of the table at a pitch of 0.84 µm. In the abstract of run 018 (the
+same as run 016's)
 (the same file as that of releases 1.0 and 1.1) each pin is a
 0.72 × 0.20 µm rectangle at the die edge, and the pin centres lie at the
 places given below. The abstract holds the exact place of every pin.
@@ -94,7 +95,8 @@ used as follows.
    ====================  ==============================================  ============================
 
 The SoC connects to the stripes from TopMetal2 and routes nothing else over
-the block. In the abstract of run 016 each layer from Metal1 to TopMetal1
+the block. In the abstract of run 018 (the same as run 016's) each layer
+from Metal1 to TopMetal1
 carries one obstruction that covers the whole die, from (0, 0) to
 (2,113.92, 1,062.18) µm, so no strip along an edge is left open. The
 signal pins lie at the die edge inside the Metal3 obstruction and are
@@ -135,19 +137,19 @@ joined from the pin's layer.
 2. Static IR drop
 =================
 
-Sign-off computed the static IR drop of run 016 at the typical corner
+Sign-off computed the static IR drop of run 018 at the typical corner
 (1.20 V), with each instance's power from the workload run (section 8) and
 every TopMetal1 stripe of the net held at the ideal supply along its whole
 length. The drop of the block adds to the drop of the SoC grid, so the SoC
 may use only what the block leaves of the 3% limit of each rail.
 
-.. table:: Static IR drop, run 016
+.. table:: Static IR drop, run 018
 
    =====  =========================  ======================  ======================
    Rail   Worst drop in the block    Share of the 3% limit   Left to the SoC
    =====  =========================  ======================  ======================
-   VDD    0.051% (0.61 mV)           1.7%                    2.949% (35.39 mV)
-   VSS    0.041% (0.49 mV)           1.4%                    2.959% (35.51 mV)
+   VDD    0.051% (0.615 mV)          1.7%                    2.949% (35.385 mV)
+   VSS    0.041% (0.493 mV)          1.4%                    2.959% (35.507 mV)
    =====  =========================  ======================  ======================
 
 Because the stripes were taken as ideal over their whole length, the SoC
@@ -183,65 +185,66 @@ most of the 2,856 cells of the clock network are sg13g2_buf_2. The tree
 builder's own insertion padding is turned off. The flow balances the arrivals
 from the port down instead, at the slow corner. Every subtree that ends early
 gets a chain of sg13g2_buf_2 pads ahead of it until it ends within 0.10 ns of
-a target 0.10 ns before the latest register arrival (1,143 pads in run 016).
+a target 0.10 ns before the latest register arrival (1,143 pads in run 018,
+as in run 016).
 After routing, the functional ECO round measures the mean arrival of each root
 gate's branch on the extracted layout and pads ahead of every gate whose mean
-is earlier than the latest by more than half a pad. In run 016 it added one
+is earlier than the latest by more than half a pad. In run 018 it added one
 pad ahead of ``u_pipe_gate`` and one ahead of the table gate, which brought
-the register skew of ``clk`` at slow from about 0.38 ns to 0.273 ns, against
-the limit of 0.40 ns.
+the register skew of ``clk`` at slow to 0.277 ns, against the limit of
+0.40 ns.
 
 The SRAM clock pins are tapped early in the tree (the frame banks on the
 trunk, the table SRAMs below the table gate) and padded to lead the
 registers that launch their inputs by 0.30 ns at slow (specification,
 section 8.3). The ``cfg_clk`` tree is balanced from its port down in the
-same way, to a target 0.10 ns before its latest register (7 pads in run 016).
+same way, to a target 0.10 ns before its latest register (7 pads in run 018).
 A chain of 14 sg13g2_buf_2 pads ahead of its root then brings the mean
 arrival of its registers close to that of ``clk``, because the shift mode
 times the two clocks in phase. These pads stand as repeaters, evenly spaced
 on the line of about 1 mm from the port buffer to the root of the tree.
 
 ``make measure-clock`` measured the clock arrival at every register of the
-final layout of run 016 with its extracted parasitics, in the functional
+final layout of run 018 with its extracted parasitics, in the functional
 mode. The tables give the earliest, mean and latest arrival after the edge
 at the block's clock pin, and the skew between the earliest and the latest,
 for each branch below a root clock gate. The registers behind no root gate
 are listed as free. The SRAM clock pins lead their registers on purpose, so
 they are listed apart and left out of the register skew.
 
-.. table:: Clock arrival at the slow corner, run 016 (ns)
+.. table:: Clock arrival at the slow corner, run 018 (ns)
 
    ==================================  ===============  ==============  ==============  ==============  ==============
    Branch                              Sinks            Earliest        Mean            Latest          Skew
    ==================================  ===============  ==============  ==============  ==============  ==============
-   ``clk``, all registers              5,923            3.054           3.169           3.327           0.273
-   ``clk``, below ``u_input`` gate     1,299            3.061           3.148           3.316           0.255
-   ``clk``, below ``u_pipe_gate``      3,008            3.054           3.159           3.265           0.211
-   ``clk``, below the table gate       1,060            3.122           3.217           3.327           0.205
-   ``clk``, free registers             556              3.080           3.179           3.318           0.238
-   ``clk``, SRAM clock pins            8                2.597           2.830           3.009           0.411
-   ``cfg_clk``, all registers          84               3.171           3.470           3.524           0.354
+   ``clk``, all registers              5,923            3.053           3.170           3.330           0.277
+   ``clk``, below ``u_input`` gate     1,299            3.061           3.151           3.330           0.269
+   ``clk``, below ``u_pipe_gate``      3,008            3.053           3.161           3.267           0.214
+   ``clk``, below the table gate       1,060            3.122           3.219           3.327           0.205
+   ``clk``, free registers             556              3.068           3.174           3.313           0.244
+   ``clk``, SRAM clock pins            8                2.621           2.839           3.021           0.401
+   ``cfg_clk``, all registers          84               3.155           3.454           3.505           0.350
    ==================================  ===============  ==============  ==============  ==============  ==============
 
-.. table:: Clock arrival at the fast corner, run 016 (ns)
+.. table:: Clock arrival at the fast corner, run 018 (ns)
 
    ==================================  ===============  ==============  ==============  ==============  ==============
    Branch                              Sinks            Earliest        Mean            Latest          Skew
    ==================================  ===============  ==============  ==============  ==============  ==============
-   ``clk``, all registers              5,923            1.255           1.316           1.376           0.121
-   ``clk``, below ``u_input`` gate     1,299            1.255           1.295           1.361           0.106
+   ``clk``, all registers              5,923            1.253           1.316           1.378           0.126
+   ``clk``, below ``u_input`` gate     1,299            1.253           1.297           1.361           0.108
    ``clk``, below ``u_pipe_gate``      3,008            1.271           1.315           1.358           0.087
-   ``clk``, below the table gate       1,060            1.282           1.335           1.376           0.094
-   ``clk``, free registers             556              1.290           1.333           1.371           0.081
-   ``clk``, SRAM clock pins            8                1.098           1.183           1.234           0.135
-   ``cfg_clk``, all registers          84               1.254           1.337           1.355           0.102
+   ``clk``, below the table gate       1,060            1.283           1.336           1.378           0.096
+   ``clk``, free registers             556              1.281           1.331           1.372           0.091
+   ``clk``, SRAM clock pins            8                1.106           1.187           1.238           0.132
+   ``cfg_clk``, all registers          84               1.250           1.333           1.350           0.101
    ==================================  ===============  ==============  ==============  ==============  ==============
 
 Sign-off holds every port register to within 0.5 ns (``clk``) and 0.6 ns
-(``cfg_clk``) of its clock's mean arrival. At the slow corner run 016 gave
-0.094 ns over 148 port registers of ``clk`` and 0.140 ns over 79 of
-``cfg_clk``, and at the fast corner 0.042 ns and 0.056 ns. The worst
-clock-pin slew at the typical corner was 107.72 ps at
+(``cfg_clk``) of its clock's mean arrival. At the slow corner run 018 gave
+0.102 ns over 148 port registers of ``clk`` and 0.138 ns over 79 of
+``cfg_clk``, and at the fast corner 0.035 ns and 0.056 ns. The worst
+clock-pin slew at the typical corner was 107.8 ps at
 ``u_input.u_tracker.pass_frame``, within the limit of 150 ps, and none of
 the 6,007 clock pins exceeded it.
 
@@ -256,28 +259,28 @@ The SoC tree must allow for the following:
   pin's capacitance.
 * Port budgets count from the mean arrival (section 4). The SoC registers
   that exchange data with the block should see the clock edge when the
-  block's registers see it on average, which for ``clk`` is 3.169 ns after
-  the pin at slow and 1.316 ns at fast. The mean moves by 1.853 ns between
+  block's registers see it on average, which for ``clk`` is 3.170 ns after
+  the pin at slow and 1.316 ns at fast. The mean moves by 1.854 ns between
   the corners, and whatever part of that move the SoC tree does not follow
   is taken from the port budgets.
 * In the shift mode both pins must receive the tester's clock in phase. At
-  slow the block's two means are 3.169 ns (``clk``) and 3.470 ns
-  (``cfg_clk``), and at fast 1.316 ns and 1.337 ns. The phase difference
+  slow the block's two means are 3.170 ns (``clk``) and 3.454 ns
+  (``cfg_clk``), and at fast 1.316 ns and 1.333 ns. The phase difference
   between the two pins that the lockup latch tolerates has not been
   measured.
 
-The clock pins are listed below as the models of run 016 give them.
+The clock pins are listed below as the models of run 018 give them.
 
-.. table:: Clock pins, run 016
+.. table:: Clock pins, run 018
 
    ===========  ======  ===========  =====================  =================
    Pin          Corner  Capacitance  Edge at the pin        Clock-tree path
                                      (rise / fall)          (earliest / latest)
    ===========  ======  ===========  =====================  =================
-   ``clk``      slow    0.0202 pF    0.0560 / 0.0458 ns     2.444 / 3.468 ns
-   ``clk``      fast    0.0218 pF    0.0244 / 0.0197 ns     1.033 / 1.443 ns
-   ``cfg_clk``  slow    0.0195 pF    0.0552 / 0.0451 ns     2.993 / 3.675 ns
-   ``cfg_clk``  fast    0.0212 pF    0.0241 / 0.0194 ns     1.183 / 1.412 ns
+   ``clk``      slow    0.0200 pF    0.0557 / 0.0456 ns     2.467 / 3.471 ns
+   ``clk``      fast    0.0216 pF    0.0243 / 0.0196 ns     1.041 / 1.444 ns
+   ``cfg_clk``  slow    0.0194 pF    0.0550 / 0.0449 ns     2.978 / 3.656 ns
+   ``cfg_clk``  fast    0.0211 pF    0.0240 / 0.0194 ns     1.179 / 1.407 ns
    ===========  ======  ===========  =====================  =================
 
 The edge is that of an sg13g2_buf_4 into the pin, as sign-off drives it. A
@@ -326,31 +329,31 @@ period, and their hold is not checked. ``scan_en`` and ``test_mode`` are held
 at 0 in the functional mode and at 1 in the shift mode, so no path from them
 is timed.
 
-Sign-off timed the layout of run 016 with extracted parasitics in both modes.
+Sign-off timed the layout of run 018 with extracted parasitics in both modes.
 The worst slack of each interface is given below, setup and hold at the slow
 and the fast corner, taken from sign-off's endpoint table (the worst path of
 every endpoint with its startpoint) over the paths that the ports start or
 end. The bounded ports show their slack against the bound.
 
-.. table:: Worst port slack, run 016 (ns)
+.. table:: Worst port slack, run 018 (ns)
 
    =====================  =====  ===========  ===========  ===========  ===========
    Ports                  Mode   Setup, slow  Hold, slow   Setup, fast  Hold, fast
    =====================  =====  ===========  ===========  ===========  ===========
-   input stream           func   1.989        0.449        3.278        0.115
-   output stream          func   2.062        0.438        2.901        0.155
-   register port inputs   func   8.340        0.459        9.588        0.180
-   register port outputs  func   9.347        0.431        10.012       0.142
-   ``scan_in``            func   1.626        not checked  4.993        not checked
-   ``scan_out``           func   4.546        not checked  6.215        not checked
-   resets                 func   2.075        not checked  5.255        not checked
-   input stream           shift  27.619       0.449        28.908       0.115
-   output stream          shift  28.392       0.438        29.231       0.155
-   register port inputs   shift  27.340       0.459        28.588       0.180
-   register port outputs  shift  28.347       0.431        29.012       0.142
-   ``scan_in``            shift  26.836       0.286        28.739       0.193
-   ``scan_out``           shift  27.017       0.333        28.368       0.165
-   resets                 shift  23.516       0.620        27.388       0.207
+   input stream           func   1.982        0.444        3.278        0.113
+   output stream          func   2.066        0.437        2.902        0.155
+   register port inputs   func   8.329        0.471        9.584        0.184
+   register port outputs  func   9.349        0.434        10.012       0.143
+   ``scan_in``            func   1.611        not checked  4.988        not checked
+   ``scan_out``           func   4.537        not checked  6.212        not checked
+   resets                 func   2.120        not checked  5.269        not checked
+   input stream           shift  27.612       0.444        28.908       0.113
+   output stream          shift  28.396       0.437        29.232       0.155
+   register port inputs   shift  27.329       0.471        28.584       0.184
+   register port outputs  shift  28.349       0.434        29.012       0.143
+   ``scan_in``            shift  26.836       0.292        28.738       0.194
+   ``scan_out``           shift  26.994       0.369        28.362       0.175
+   resets                 shift  23.530       0.639        27.392       0.213
    =====================  =====  ===========  ===========  ===========  ===========
 
 For the resets in the shift mode, setup includes recovery and hold includes
@@ -391,7 +394,7 @@ must not derate the block's instance again. Their arcs are built as follows.
   early one. The transition tables are not derated, as in sign-off.
 * An output table's index is the whole capacitance on the output's net,
   which includes the model pin's own (the port wire inside the block, 1 to
-  60 fF at slow in run 016). Its points lie at 0, 10 and 20 fF of outside
+  60 fF at slow in run 016, not measured again on run 018). Its points lie at 0, 10 and 20 fF of outside
   load, so the constraints' loads are read off a point, and at the kit's
   index points from 0.0936 pF up.
 * The clock arcs assume the edge rate given in section 3 at the clock pins,
@@ -411,7 +414,7 @@ a table point needs the margin given in section 9.
 The top gives the clock pins the edge of section 3 and, as source latency,
 the part of sign-off's clock arrival that lies ahead of the pin (the
 sg13g2_buf_4's delay, 0.023 and 0.026 ns early and late for ``clk`` at slow
-in run 016).
+in run 016, not measured again on run 018).
 It sets the constraints' loads and budgets and counts each budget from the
 arrival that sign-off counts it from. Each port's worst slack in the top is
 then compared with the worst slack of the paths that the port starts or
@@ -454,34 +457,35 @@ The driver's share is measured at the reference register only. The edge
 that an ideal pin gives reaches the first buffer a little differently from
 the driven pin's, which moved the arrival at other registers by up to
 0.05 ps on the layout of run 012 (shift mode). It has not been measured on
-the layout of run 016. The loads of the constraints lie on table points, so
-no interpolation enters. The comparison of run 016 is summarized below, as
+the layouts of runs 016 and 018. The loads of the constraints lie on table points, so
+no interpolation enters. The comparison of run 018 is summarized below, as
 the model's slack less sign-off's over every port of every budgeted group.
 
-.. table:: Models against sign-off, run 016 (ns)
+.. table:: Models against sign-off, run 018 (ns)
 
    =====  ======  =====  ===================  ===================
    Mode   Corner  Ports  Most optimistic      Most pessimistic
    =====  ======  =====  ===================  ===================
-   func   slow    348    −0.000093            0.000110
-   func   fast    348    −0.000098            0.000112
-   shift  slow    384    −0.000071            0.000114
-   shift  fast    384    −0.000057            0.000114
+   func   slow    348    −0.000096            0.000111
+   func   fast    348    −0.000098            0.000111
+   shift  slow    384    −0.000075            0.000112
+   shift  fast    384    −0.000065            0.000111
    =====  ======  =====  ===================  ===================
 
 "Most optimistic" is the largest of the model's slack less sign-off's over
 the ports, and "most pessimistic" the largest of sign-off's slack less the
 model's, so a negative first figure means that no port of the model was
 more optimistic than sign-off at all. The figures come from ``make
-read-views`` on the views of run 016, against the sign-off run of run 016.
-The ports count once for setup and once for hold. In run 016 sign-off's
+read-views`` on the views of run 018, against the sign-off run of run 018.
+The ports count once for setup and once for hold. In run 018 sign-off's
 endpoint table holds no hold figure for ``reg_req`` in either mode at either
 corner, because the worst hold path into each register that ``reg_req``
 reaches starts at another register of the port. Its figure comes from the
-flat session: 0.890986 ns at slow and 0.311183 ns at fast, against the
-model's 0.890881 and 0.311083 ns, which are 0.10 ps pessimistic. The flat
-session's endpoint figures (366 in the functional mode and 384 in shift
-mode at each corner) differed from sign-off's table by at most 0.002 ps.
+flat session: 0.889926 ns at slow and 0.309908 ns at fast, against the
+model's 0.889817 and 0.309808 ns, which are 0.11 and 0.10 ps pessimistic.
+The flat session's endpoint figures (366 in the functional mode and 384 in
+shift mode at each corner) differed from sign-off's table by at most
+0.002 ps.
 In the functional mode
 the resets and the scan ports are bounded wires, which no timing model can
 hold, so they are not compared. Setup, hold and the ports of ``cfg_clk``
@@ -494,25 +498,25 @@ slow (``make read-views-derate-case``).
 
 Sign-off counts each budget from an arrival of the reference register and
 not from the mean (section 9). ``make read-views`` therefore also gives each
-group's worst model slack with the budgets counted from the mean. On run 016
+group's worst model slack with the budgets counted from the mean. On run 018
 the least of these are listed below, all positive.
 
-.. table:: Model slack with the budgets counted from the mean, run 016 (ns)
+.. table:: Model slack with the budgets counted from the mean, run 018 (ns)
 
    =====================  =====  ===========  ===========  ===========  ===========
    Ports                  Mode   Setup, slow  Hold, slow   Setup, fast  Hold, fast
    =====================  =====  ===========  ===========  ===========  ===========
-   input stream           func   2.147        0.607        3.344        0.181
-   output stream          func   1.903        0.279        2.835        0.089
-   register port inputs   func   8.513        0.633        9.655        0.246
-   register port outputs  func   9.174        0.258        9.945        0.075
-   input stream           shift  27.778       0.607        28.974       0.181
-   output stream          shift  28.233       0.279        29.165       0.089
-   register port inputs   shift  27.513       0.633        28.655       0.246
-   register port outputs  shift  28.174       0.258        28.945       0.075
-   ``scan_in``            shift  26.994       0.444        28.805       0.259
-   ``scan_out``           shift  26.843       0.159        28.301       0.098
-   resets                 shift  23.674       0.778        27.453       0.273
+   input stream           func   2.140        0.602        3.343        0.178
+   output stream          func   1.908        0.278        2.836        0.089
+   register port inputs   func   8.502        0.643        9.651        0.250
+   register port outputs  func   9.176        0.261        9.946        0.076
+   input stream           shift  27.770       0.602        28.973       0.178
+   output stream          shift  28.238       0.278        29.166       0.089
+   register port inputs   shift  27.502       0.643        28.651       0.250
+   register port outputs  shift  28.176       0.261        28.946       0.076
+   ``scan_in``            shift  26.994       0.450        28.803       0.259
+   ``scan_out``           shift  26.821       0.196        28.295       0.109
+   resets                 shift  23.688       0.797        27.458       0.279
    =====================  =====  ===========  ===========  ===========  ===========
 
 5. Resets and the first access
@@ -577,9 +581,10 @@ straight to the reset pins in place of the synchronized resets, and the
 tester holds both high while shifting. In functional use ``scan_en``,
 ``test_mode`` and ``scan_in`` are held at 0. Each ``scan_out`` pin follows the
 last flop of its chain in functional use too, so it toggles and carries no
-function. The chains of run 016 are listed below.
+function. The chains of run 018, the same as those of run 016, are listed
+below.
 
-.. table:: Scan chains, run 016
+.. table:: Scan chains, run 018
 
    =====  ===============  ================  ================  ==============  ====================
    Chain  Input            Output            Flops             Lockup latches  Clock domains
@@ -601,10 +606,9 @@ the flow adds for the fanout target (``flow/replicate.tcl``). The lockup latch
 ``clk`` flop. Its gate is the clock of the last ``cfg_clk`` flop, and it is
 transparent while that clock is low, so it holds the last ``cfg_clk`` bit for
 half a cycle. No chain ends on the first stage of a synchronizer. On the
-final layout of run 016 the shift simulation gave the pattern at every
+final layout of run 018 the shift simulation gave the pattern at every
 ``scan_out`` after its chain's length. The worst shift-mode slack was
-16.434 ns of setup at slow (into the lockup latch) and 0.051 ns of hold at
-fast.
+16.404 ns of setup at slow and 0.051 ns of hold at fast.
 
 7. SRAM test and BIST pins
 ==========================
@@ -646,7 +650,7 @@ again.
 
 All power figures are at the typical corner (1.20 V, 25 C), with ``clk`` at
 7.27 ns and ``cfg_clk`` at 20 ns. ``make measure-idle-power`` simulated the
-final netlist of run 016 on the workload case and computed the power over
+final netlist of run 018 on the workload case and computed the power over
 two windows: full load, where one full column of 384 returns leaves on
 consecutive edges while the next column streams in, and idle, a stretch of
 2,000 cycles with the clocks running and no column in flight. The SRAM
@@ -654,23 +658,23 @@ figures of the windows are those of the kit's typical SRAM models. Sign-off
 computed the average over the whole workload run (362.1 µs), SRAMs
 included.
 
-.. table:: Power, typical corner, run 016
+.. table:: Power, typical corner, run 018
 
    ==================  ==============  ==========  ==========
    Condition           Standard cells  SRAMs       Total
    ==================  ==============  ==========  ==========
    full load           52.600 mW       25.3 mW     77.9 mW
    idle                5.406 mW        0.254 mW    5.66 mW
-   workload average    10.859 mW       3.459 mW    14.318 mW
+   workload average    10.870 mW       3.460 mW    14.329 mW
    ==================  ==============  ==========  ==========
 
 The idle standard-cell power is 10.3% of the full-load power, against the
 limit of 15%. The limit applies to the standard cells, so the SRAMs are left
-out of the ratio. Of the workload average, the clock network takes 4.312 mW
+out of the ratio. Of the workload average, the clock network takes 4.318 mW
 and leakage 0.012 mW.
 
 ``make measure-clock-power`` computed the power of the clock network by
-branch on the final layout of run 016 with its typical-corner extraction,
+branch on the final layout of run 018 with its typical-corner extraction,
 once with the activity of sign-off's workload run and once with the idle
 window above. The table compares it with release 1.1, measured the same way
 on the layout of run 013 (run record "Run 014: clock network of release 1.1,
@@ -680,21 +684,21 @@ before change"). The registers' own power is not included.
 
    ==================  ============  ===========  ===========  ===========  ===========
    Branch              Registers     Workload     Workload     Idle         Idle
-                       below         release 1.1  release 1.2  release 1.1  release 1.2
+                       below         release 1.1  release 1.3  release 1.1  release 1.3
    ==================  ============  ===========  ===========  ===========  ===========
-   trunk               0             0.271        0.274        0.272        0.274
-   ``u_input`` gate    1,299         in free      1.224        in free      1.674
-   ``u_pipe_gate``     3,008         1.857        0.927        0.003        0.002
+   trunk               0             0.271        0.275        0.272        0.275
+   ``u_input`` gate    1,299         in free      1.225        in free      1.675
+   ``u_pipe_gate``     3,008         1.857        0.926        0.003        0.002
    table gate          1,060         0.217        0.145        0.003        0.002
-   free                556           4.616        1.442        4.338        1.376
-   SRAM taps           6 SRAMs       0.486        0.159        0.486        0.159
-   ``cfg_clk``         84            0.372        0.142        0.388        0.147
-   all                 6,007         7.819        4.312        5.489        3.635
+   free                556           4.616        1.440        4.338        1.374
+   SRAM taps           6 SRAMs       0.486        0.165        0.486        0.165
+   ``cfg_clk``         84            0.372        0.142        0.388        0.148
+   all                 6,007         7.819        4.318        5.489        3.642
    ==================  ============  ===========  ===========  ===========  ===========
 
-The registers are those of release 1.2. In release 1.1 the write buffer and
+The registers are those of release 1.3. In release 1.1 the write buffer and
 the tracker had no root gate, and their 1,299 registers were on the free
-branch with 557 others. The network of release 1.2 has 2,856 cells, mostly
+branch with 557 others. The network of release 1.3 has 2,856 cells, mostly
 sg13g2_buf_2, against 1,850 cells of release 1.1, mostly sg13g2_buf_16, and
 the internal power of its buffers at the workload fell from 5.384 to 2.380
 mW. At idle the gated branches stop, except the branch of
@@ -703,52 +707,54 @@ stays short of its flush time of 5,000 cycles, so the last columns stay held
 and the gate stays open, as the specification (section 5.1) requires. Its
 branch therefore ran at every edge of the window and took more power than at
 the workload average (section 9). The registers' own power, which a gate
-stops as well, was 4.594 mW at the workload and 1.853 mW at idle, 1.518 mW
+stops as well, was 4.595 mW at the workload and 1.853 mW at idle, 1.518 mW
 of it below ``u_input.u_clock_gate``.
 
 ``make measure-idle-power-closed`` computes the idle power with every root
-gate closed. It simulates the final netlist of run 016 at gate level on the
+gate closed. It simulates the final netlist of run 018 at gate level on the
 ``long_idle`` case and takes the 2,000 edges before the column that follows
 the longest stretch without input (edges 19,044 to 21,044). By then the held
 column has flushed and every root gate is closed. The standard cells took
-2.246 mW in that window, SRAMs excluded.
+2.256 mW in that window, SRAMs excluded.
 
 9. Open and estimated
 =====================
 
-Every figure that depends on the layout is that of run 016, unless the text
-names another run. Run 016 is one ``make signoff`` in a fresh clone of
-commit ``ed7f164``. Run 017, one ``make signoff`` in a fresh clone of
-commit ``2def918``, repeated its layout, stage reports and views byte for
-byte, and is the build of release 1.2, so run 016's figures are release
-1.2's. Against release 1.1 it adds
-the root gate of the write buffer and the input tracker, rebuilds the clock
-tree for power, and gives ``cfg_clk`` a port buffer and a tree balanced from
+Every figure that depends on the layout is that of run 018, unless the text
+names another run. Run 018 is one build in a fresh clone, through the
+clock tree at commit ``d383be7`` and from global routing at ``a5d8eca``
+(the stages up to the tree are the same at both), finished by ``make
+signoff`` at ``abf6e88``, which changes only the fanout script, with the
+models of ``07cd208`` committed before its sign-off run. It is the build of release 1.3. Against release 1.2 (runs
+016 and 017) it adds an antenna diode at each SRAM input that a cell drives
+and at each cell input that an SRAM drives (section 1.4), and the ECO rounds
+repaired the block again around them. Release 1.2 added, against release
+1.1, the root gate of the write buffer and the input tracker, a clock tree
+rebuilt for power, and a ``cfg_clk`` port buffer and a tree balanced from
 its port down (section 3).
 
-The sign-off run of the ``make signoff`` call of run 016 failed only its
-``rebuilt`` check, because the committed models were still those of run 015,
-and passed the other 28. Once run 016's models were committed, the release
-check on the same build folder (``signoff run --release``, commit
-``c69cdc7``) ended in SIGNOFF PASS with 31 checks passed. In that run,
-setup in the functional mode was met by 0.086 ns at slow and hold by
-0.051 ns at fast. No pin exceeded the kit's slew, capacitance or fanout limit, no clock pin
-exceeded the slew limit of 150 ps, no port register exceeded its port-skew
-limit, DRC found no marker and LVS found no open or short. DRC and LVS took
-the SRAM macros as black boxes, and DRC did not check density. The workload
-average power of 14.318 mW met the goal of 16 mW. The project's scripts
-measured a register skew of ``clk`` of 0.273 ns at slow against the limit of
-0.40 ns, a clock network of 4.312 mW at the workload against the limit of
-5.5 mW, an idle ratio of 10.3%, a worst flop output of 15 loads and hold
-buffers of 0.98% of the cell area. ``make read-views`` refused its three bad
-inputs and passed on all four timing models, every figure within its bounds,
-with the hold figure of ``reg_req``, which sign-off's endpoint table does not
-hold, taken from the flat session (section 4.3).
+The ``make signoff`` call of run 018 ended in SIGNOFF PASS with 29 checks
+passed, ``rebuilt`` among them, and every project script after it passed,
+the layout antenna check included. Setup in the functional mode was met by
+0.134 ns at slow and hold by 0.051 ns at fast. No pin exceeded the kit's
+slew, capacitance or fanout limit, no clock pin exceeded the slew limit of
+150 ps, no port register exceeded its port-skew limit, DRC found no marker
+and LVS found no open or short. DRC and LVS took the SRAM macros as black
+boxes, and DRC did not check density. The workload average power of
+14.329 mW met the goal of 16 mW. The project's scripts measured a register
+skew of ``clk`` of 0.277 ns at slow against the limit of 0.40 ns, a clock
+network of 4.318 mW at the workload against the limit of 5.5 mW, an idle
+ratio of 10.3%, a worst flop output of 14 loads (33 with the antenna diodes
+counted as loads; sign-off counts a diode as capacitance and not as fanout)
+and hold buffers of 0.97% of the cell area. ``make read-views`` refused its
+three bad inputs and passed on all four timing models, every figure within
+its bounds, with the hold figure of ``reg_req``, which sign-off's endpoint
+table does not hold, taken from the flat session (section 4.3).
 
-Run 017's one ``make signoff`` ended in SIGNOFF PASS with 29 checks passed,
-``rebuilt`` among them, and every project script after it passed; the
-release check on its build folder ended in SIGNOFF PASS with 30 checks
-passed.
+Once run 018's models and record were committed (``07cd208``,
+``f3133fe``), the release check on the same build folder (``signoff run
+--release``, from the project's folder at ``f3133fe``) ended in SIGNOFF PASS
+with 31 checks passed.
 
 Release 1.1 (run 013) had the same outline, pins and power grid, with a
 clock tree of sg13g2_buf_16 in which the write buffer and the tracker had
@@ -759,10 +765,11 @@ Sign-off counts each port budget from an arrival of the reference register,
 the register whose arrival lies nearest its clock's mean, and not from the
 mean itself as section 4.1 does. It takes that register's late arrival for a
 max delay and its early arrival for a min delay. In run 016 the reference
-register of each clock lies within 0.1 ps of the clock's mean. The late and
-early arrivals of the reference register of ``clk`` lie 0.158 ns from the mean
-at slow and 0.066 ns at fast. Those of ``cfg_clk`` lie 0.173 ns after and
-0.174 ns before the mean at slow, and 0.067 ns from it at fast. Sign-off's
+register of each clock lay within 0.1 ps of the clock's mean; this was not
+measured again on run 018. In run 018 the late and early arrivals of the
+reference register of ``clk`` lie 0.159 ns from their middle at slow and
+0.066 ns at fast, and those of ``cfg_clk`` 0.173 ns at slow and 0.067 ns at
+fast. Sign-off's
 input figures are therefore that much pessimistic against the budgets of
 section 4.1, and its output figures that much optimistic. The models count
 from the same arrivals as sign-off. With the budgets counted from the mean,
@@ -776,26 +783,28 @@ models is moved 0.1 ps away from optimism (section 4.2), a guard band that
 covers rounding and the driver's share of the clock arrival. Without it,
 models written from the layout of run 012 were up to 0.046 ps optimistic at
 ``in_data`` in the shift mode. Between table points an STA tool
-interpolates linearly. On the models of run 016 the delay at the middle of
-every three table points lies within 1.5 ps of the line through its
-neighbours up to 0.0936 pF of outside load, and within 31.9 ps up to 1.2 pF
-(0.9 ps and 45 ps on the models of release 1.1). A load that lies far from
+interpolates linearly. On the models of run 018 the delay at the middle of
+every three table points lies within 1.6 ps of the line through its
+neighbours up to 0.0936 pF of outside load, and within 30.8 ps up to 1.2 pF,
+and the transition within 2.1 ps and 27.5 ps (``make table-linearity``;
+0.9 ps and 45 ps for the delay on the models of release 1.1). A load that lies far from
 a table point must be given that much margin.
 
 The items below are open or rest on estimates.
 
 * The ``cfg_clk`` tree is balanced from its port down, and after the tree
   step its mean arrival lay 0.027 ns ahead of that of ``clk`` at slow, with
-  parasitics estimated from placement. On the extracted layout it lies
-  0.301 ns after that of ``clk`` at slow and 0.021 ns after it at fast. The
-  shift mode, which times the two clocks in phase, met setup and hold with
-  this offset (section 6). The ``cfg_clk`` registers spread over 0.354 ns at
-  slow, the lockup latch of chain 0 being the earliest, and its 79 port
-  registers stay within 0.140 ns of its mean, against the limit of 0.6 ns.
+  parasitics estimated from placement. On the extracted layout of run 018
+  it lies 0.284 ns after that of ``clk`` at slow and 0.017 ns after it at
+  fast. The shift mode, which times the two clocks in phase, met setup and
+  hold with this offset (section 6). The ``cfg_clk`` registers spread over
+  0.350 ns at slow, the lockup latch of chain 0 being the earliest, and its
+  79 port registers stay within 0.138 ns of its mean, against the limit of
+  0.6 ns.
 * The enable of ``u_input.u_clock_gate`` stayed high through the whole idle
   window, because held columns wait for their flush there (section 8), so
   the idle figures include that branch and its registers running. With
-  every root gate closed the standard cells take 2.246 mW (section 8).
+  every root gate closed the standard cells take 2.256 mW (section 8).
 * The flow's report after clock tree synthesis gives the SRAM clock pins a
   lead of 0.16 to 0.49 ns over their launch registers at slow after hold
   repair, against the 0.30 ns of the specification, with the parasitics
@@ -822,3 +831,10 @@ The items below are open or rest on estimates.
   the register port's address hold fails without that minimum (``make
   prove-survivors-case``). The case has not been reproduced in simulation.
   The specification, section 5.3, now requires the minimum (section 5).
+* The layout antenna check counts the SRAMs' own metal and gates in the
+  GDS and found no gate over the limit (section 1.4), but the block's input
+  pins carry no diode, and the ratio that the SoC's wire adds there is the
+  SoC's to check. Eight diodes that the first ECO round left on the net of
+  a buffer that drives nothing else (``fanout14355``, kernel SRAM bit masks
+  40 to 47) serve no gate; that round's slew repair split the net after the
+  diodes were placed. They and the buffer cost area and a little power only.

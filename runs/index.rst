@@ -80,6 +80,11 @@ slow corner for setup and the fast corner for hold, in the functional mode.
    017   2def918  detail route  +0.088    0.000         +0.002      —         0      805,907      ``017_release_1_2.rst``
    017   2def918  ECO, final    +0.086    0.000         +0.051      —         0      806,807      ``017_release_1_2.rst``
    017   2def918  sign-off      +0.086    0.000         +0.051      —         0      806,993      ``017_release_1_2.rst``
+   018   a5d8eca  clock tree    +0.207    0.000         +0.070      —         —      751,408      ``018_antenna_diodes.rst``
+   018   a5d8eca  global route  +0.073    0.000         +0.050      0         —      805,907      ``018_antenna_diodes.rst``
+   018   a5d8eca  detail route  +0.134    0.000         +0.001      —         0      805,907      ``018_antenna_diodes.rst``
+   018   a5d8eca  ECO, final    +0.134    0.000         +0.051      —         0      806,784      ``018_antenna_diodes.rst``
+   018   07cd208  sign-off      +0.134    0.000         +0.051      —         0      811,046      ``018_antenna_diodes.rst``
    ====  =======  ============  ========  ============  ==========  ========  =====  ===========  =================================
 
 Area is the standard-cell area without the macros. Run 002's first row is
@@ -106,3 +111,9 @@ balancing and repeater pads for ``cfg_clk``. From run 015 on, the
 detailed-route row is the extraction that the functional ECO round reads.
 Run 017 is release 1.2 from one clean ``make signoff`` at ``2def918``,
 whose flow is run 016's: its stage reports equal run 016's byte for byte.
+Run 018 is release 1.3: run 017's flow with antenna diodes at the SRAMs'
+pins and loads. Its stages up to the clock tree ran at ``d383be7`` (the same
+stage scripts as ``a5d8eca``; their reports equal run 017's), the later
+stages at ``a5d8eca``, and sign-off in ``make signoff`` at ``abf6e88``
+with the models of ``07cd208``.
+Its cell area at sign-off includes the antenna diodes.
